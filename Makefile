@@ -24,6 +24,7 @@ include flow/views.mk
 include scripts/check_floorplan.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/integration.mk
 
 .PHONY: help ci signoff-function signoff-early signoff
 
@@ -38,10 +39,10 @@ help:
 # Checks of every landing
 ci: signoff-function xcheck xcheck-fault param-check param-check-fault no-tm2-fault \
     place check-floorplan check-floorplan-fault placed-read-ports-fault placed-scan-shift placed-scan-shift-fault \
-    signoff-early
+    placed-scan-chains placed-abstract views-rails signoff-early
 
 # Read-port and scan checks on the placed database, since CI routes nothing
-.PHONY: placed-read-ports-fault placed-scan-shift placed-scan-shift-fault
+.PHONY: placed-read-ports-fault placed-scan-shift placed-scan-shift-fault placed-scan-chains placed-abstract views-rails
 placed-read-ports-fault: place
 	$(MAKE) --no-print-directory read-ports-fault READ_PORTS_DB=$(FLOW_RESULTS)/3_place.odb
 
@@ -50,6 +51,20 @@ placed-scan-shift: place
 
 placed-scan-shift-fault: place
 	$(MAKE) --no-print-directory scan-shift-fault SCAN_DB=$(FLOW_RESULTS)/3_place.odb
+
+# Scan chain trace on the placed database, whose chains are already stitched
+placed-scan-chains: place
+	mkdir -p build/checks/placed_views/work
+	$(MAKE) --no-print-directory scan-chains scan-chains-fault VIEWS_ODB=$(FLOW_RESULTS)/3_place.odb VIEWS_OUT=build/checks/placed_views
+
+# Committed abstract against the placed database's pins and straps
+placed-abstract: place
+	$(MAKE) --no-print-directory check-abstract check-abstract-fault ABSTRACT_LEF=views/monreale_dmc.lef \
+	  ABSTRACT_DB=$(FLOW_RESULTS)/3_place.odb
+
+# Chip rails over the committed abstract
+views-rails:
+	$(MAKE) --no-print-directory integrator-rails integrator-rails-fault RAILS_LEF=views/monreale_dmc.lef
 
 # Sign-off function group on the sources
 signoff-function:
@@ -69,4 +84,6 @@ signoff: final views
 	$(MAKE) --no-print-directory no-tm2 || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-abstract integrator-rails sdc-readback || status=1; \
+	$(MAKE) --no-print-directory path-classes integration-figures lane-cells || status=1; \
 	exit $$status

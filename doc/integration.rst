@@ -11,27 +11,105 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed database into
-build/views/.
+build/views/. The abstract, the two timing models, the two hand-off SDCs and
+the scan chain file are also committed under views/, and every whole
+sign-off run compares them with the ones that it has just built (Liberty
+within 1%). The layout, the netlist and the parasitics are built only.
 
-============================  ===============================================
-View                          Content
-============================  ===============================================
-``monreale_dmc.gds``          layout with fill cells, no TopMetal2 shape
-``monreale_dmc.lef``          abstract with pins and obstructions
-``monreale_dmc_slow.lib``     timing model at slow_1p08V_125C
-``monreale_dmc_fast.lib``     timing model at fast_1p32V_m40C
-``monreale_dmc.v``            netlist with the scan chains
-``monreale_dmc_slow.spef``    parasitics, maximum RC
-``monreale_dmc_fast.spef``    parasitics, minimum RC
-``monreale_dmc_func.sdc``     functional constraints (constraints/func.sdc)
-``monreale_dmc_shift.sdc``    scan shift constraints (constraints/shift.sdc)
-============================  ===============================================
+================================  ==========================================  ==========
+View                              Content                                     Committed
+================================  ==========================================  ==========
+``monreale_dmc.gds``              layout with fill cells, no TopMetal2 shape  no
+``monreale_dmc.lef``              abstract with pins and obstructions         yes
+``monreale_dmc_slow.lib``         timing model of mode ``func``,              yes
+                                  slow_1p08V_125C
+``monreale_dmc_fast.lib``         timing model of mode ``func``,              yes
+                                  fast_1p32V_m40C
+``monreale_dmc.v``                netlist with the scan chains                no
+``monreale_dmc_slow.spef``        parasitics, maximum RC                      no
+``monreale_dmc_fast.spef``        parasitics, minimum RC                      no
+``monreale_dmc_func.sdc``         functional constraints                      yes
+``monreale_dmc_shift.sdc``        scan shift constraints                      yes
+``monreale_dmc_scan_chains.txt``  scan chain order, traced in the layout      yes
+================================  ==========================================  ==========
 
-Each timing model is written in an OpenROAD session with only its own corner
-loaded, from constraints without port drivers, so that the fast model keeps
-the fast clock-to-output delays. The kit's extraction rules are nominal, so
-the slow and fast parasitics take their capacitance times 1.12 and 0.88, as
-the sign-off timing does.
+Timing models
+~~~~~~~~~~~~~
+
+Both timing models cover mode ``func`` only. Each is written in an OpenROAD
+session with only its own corner loaded, from the functional constraints
+without port drivers, so that the fast model keeps the fast clock-to-output
+delays. No model of mode ``shift`` is delivered. In shift, time the scan
+ports either against the budgets of the shift SDC (every input within 10 ns
+after the mean clock arrival, every output 10 ns before the next edge, at
+40 ns), or flat with the netlist, the parasitics and
+``monreale_dmc_shift.sdc``.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The project's own constraints (constraints/) source a helper of the
+sign-off tool and read settings from the flow, so they are not shipped. The
+hand-off SDCs are written by OpenSTA's ``write_sdc`` on the routed database
+after the project's constraints are read with the clock tree built and
+``scan_en`` held low in ``func``. They carry clocks, uncertainties, OCV
+derates, case analysis, drivers, loads and port delays as plain values,
+and name only ports, clocks and two register clock pins. Port delays refer
+to the clock pin of the register nearest the mean clock arrival at
+slow_1p08V_125C (``-reference_pin``). Turn on recovery, removal and
+clock-gating checks in your timer, since those are timer settings and not
+SDC.
+
+``make sdc-readback`` reads each hand-off SDC in a fresh session with only
+the hand-off netlist, one SPEF and the cell and SRAM Liberty, at the slow
+and fast corners, once with the views' parasitics and once with sign-off's.
+A warning while the SDC is read fails the check. Every object matched, and
+the worst slacks agree with sign-off within 1 ps at the slow corner. At the
+fast corner, port paths differ by up to 6.6 ps, because sign-off refers
+there to the register nearest the fast corner's mean arrival.
+
+=====  ============  ===============  ===========  ===========
+Mode   Check         Corner           Hand-off     Sign-off
+=====  ============  ===============  ===========  ===========
+func   setup         slow_1p08V_125C  +1.248772    +1.248772
+func   hold          fast_1p32V_m40C  +0.024095    +0.024095
+shift  setup         slow_1p08V_125C  +26.409167   +26.409166
+shift  hold          fast_1p32V_m40C  +0.024083    +0.024083
+=====  ============  ===============  ===========  ===========
+
+Abstract
+~~~~~~~~
+
+``VDD`` (USE POWER) and ``VSS`` (USE GROUND) are pins whose shapes are the
+18 and 19 TopMetal1 straps of the block's grid. The TopMetal1 obstruction is
+cut back by 1.64 um around every strap, so the chip can drop its vias on
+them, and nothing is drawn on TopMetal2. Metal1 to Metal5 are obstructed
+over the whole block. Every signal pin lies on the die edge, on the layer
+of the layout. ``make check-abstract`` checks this against the routed
+database.
+
+``make integrator-rails`` places the abstract in a die of 2400 x 2000 um,
+runs TopMetal2 rails of 10 um across it as described under Power, and
+counts the vias that pdngen lands on the block's pins: 126 on ``VDD`` and
+133 on ``VSS``, one at each crossing, the same points that feed sign-off's
+drop analysis.
+
+What the views rest on
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The standard-cell Liberty is the one installed with the flow, revision
+  0.1.3. The kit's own copy is revision 0.1.4, with which four scan hops
+  into register-file and sequencer flip-flops read up to 16 ps short of
+  hold at fast_1p32V_m40C (``SCD`` pins, worst -0.016 ns). Time the block
+  with revision 0.1.3.
+* The SRAMs have no -40 C view, so their fast_1p32V_m55C view stands in
+  for fast_1p32V_m40C in the fast model, as in sign-off.
+* The 512x64 SRAM Liberty installed with the flow gives the ``max_capacitance``
+  of ``A_DOUT`` as the string "6.4e-14" in a library whose unit is 1 pF.
+  Sign-off reads it as 0.064 pF, which is the value in the kit's copy.
+  Use the kit's copy.
+* The kit's extraction rules are nominal, so the slow and fast parasitics
+  take their capacitance times 1.12 and 0.88, as the sign-off timing does.
 
 Clocks
 ------
@@ -45,11 +123,29 @@ corner. The block's constraints carry this allowance as inter-clock
 uncertainty on top of 280 ps (setup) and 50 ps (hold).
 
 Both clock pins are on the north edge. Both clocks must run while either
-reset is asserted. The two trees are built to the same insertion delay: in
-the sign-off run of the routed block the mean arrival at the registers was
-2.23 ns (``clk``) and 2.31 ns (``s_axil_aclk``) at slow_1p08V_125C, and
-0.99 ns and 1.03 ns at fast_1p32V_m40C. The SRAM clock pins are on a branch
-of their own about 1.2 ns earlier than the registers at the slow corner.
+reset is asserted. The two trees are built to the same insertion delay, and
+the SRAM clock pins hang on a branch of their own that clocks them about
+1.2 ns earlier than the registers at the slow corner. The insertion delays
+below are the rising arrivals from each clock pin, without OCV derates, on
+the routed block with sign-off's parasitics (``make integration-figures``,
+runs/integration_figures.txt).
+
+=================  ===============  ==========================  =============
+Corner             Sinks            Insertion delay (ns)        Mean (ns)
+=================  ===============  ==========================  =============
+slow_1p08V_125C    ``clk``          1.973 to 2.553              2.259
+                   ``s_axil_aclk``  2.386 to 2.417              2.397
+                   SRAM ``A_CLK``   0.959 to 1.102              1.032
+typ_1p20V_25C      ``clk``          1.279 to 1.635              1.451
+                   ``s_axil_aclk``  1.519 to 1.541              1.527
+                   SRAM ``A_CLK``   0.622 to 0.712              0.668
+fast_1p32V_m40C    ``clk``          0.884 to 1.129              1.005
+                   ``s_axil_aclk``  1.062 to 1.078              1.068
+                   SRAM ``A_CLK``   0.435 to 0.497              0.467
+=================  ===============  ==========================  =============
+
+The ``clk`` row counts 4,414 register clock pins, the ``s_axil_aclk`` row
+180 and the SRAM row six.
 
 Resets
 ------
@@ -98,6 +194,36 @@ halfway between, and that every crossing of a rail with a strap of its net
 is a via to the block. The 3% per rail is the block's own share of the drop.
 The drop of the chip's TopMetal2 rails is the chip's budget.
 
+The chip's TopMetal2 lines over the block must keep the kit's wide-metal
+spacing (TM2.bR): 5 um between two lines where one of them is wider than
+5 um and they run side by side for more than 50 um.
+
+On the bench's ``workload`` run (two pixels every cycle, 212.09 Mpixel/s),
+the block draws 23.7 mW at typ_1p20V_25C. Sign-off computes it from the
+toggle counts of that run on the routed netlist, simulated without cell
+delays, so glitch power is left out. Leakage needs no activity and is given
+at every corner (``make integration-figures``).
+
+==========================  ===========
+Group (typ_1p20V_25C)       Power (mW)
+==========================  ===========
+clock tree                  11.75
+registers                   7.95
+combinational logic         2.61
+SRAM macros                 1.37
+total                       23.68
+==========================  ===========
+
+====================  ===============  =============  ===============
+Leakage (uW)          slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
+====================  ===============  =============  ===============
+registers             15.0             3.27           7.01
+combinational logic   23.1             5.29           12.0
+clock tree            14.1             2.69           5.10
+SRAM macros           15.7             2.38           5.64
+total                 67.8             13.6           29.7
+====================  ===============  =============  ===============
+
 Scan
 ----
 
@@ -106,3 +232,16 @@ flip-flops and chain 7 the ``s_axil_aclk`` flip-flops, from ``scan_in[n]``
 to ``scan_out[n]``. Shift runs at 25 MHz on both clock pins with
 ``scan_en`` and ``test_mode`` high. ``test_mode`` also bypasses both reset
 synchronizers, so the tester drives the resets directly.
+
+======  =================  ===========  ==============
+Chain   Clock              Length       Ports
+======  =================  ===========  ==============
+0 to 6  ``clk``            630 or 631   ``scan_in[n]``, ``scan_out[n]``
+7       ``s_axil_aclk``    180          ``scan_in[7]``, ``scan_out[7]``
+======  =================  ===========  ==============
+
+Chains 0, 2 and 4 hold 630 flip-flops and chains 1, 3, 5 and 6 hold 631,
+4,594 in all. No chain inverts and none holds a lockup latch. The order of
+each chain, from ``scan_in`` to ``scan_out``, is in
+``monreale_dmc_scan_chains.txt``. It is traced through the scan data pins
+of the layout and matches the stitch.

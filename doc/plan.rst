@@ -4,7 +4,7 @@ Monreale-DMC plan
 Monreale-DMC corrects line mura and data-line gain errors for one 960-column
 quarter of a 3840x2160, 60 Hz LCD panel. The timing controller carries four
 copies. The block is hardened flat in IHP SG13G2 as ``monreale_dmc`` on a
-106 MHz core clock, with six SRAM macros and about 31,000 placed cells. What
+106 MHz core clock, with six SRAM macros and 43,246 placed cells. What
 is seen at the ports and registers is specified in doc/interface.rst. This
 page gives the structure, the clocking, the floorplan and the budgets behind
 it.
@@ -38,6 +38,56 @@ The register file holds ``KNOTS`` x GW bits an entry, which is 24 bits at
 ``KNOTS`` 3 and 4 and 20 bits at ``KNOTS`` = 5, the value that the block is
 built with. Grid bits 23:20 have no reader at ``KNOTS`` = 5, so no flip-flop
 holds them.
+
+Size
+~~~~
+
+The first estimate of about 31,000 placed cells, with 11,000 cells a lane,
+did not hold and is replaced by the size measured in sign-off run 7.
+
+===================  ============  ===============
+Unit                 Placed cells  Synthesized
+===================  ============  ===============
+``u_lane0``          14,984        15,230
+``u_lane1``          15,169        15,545
+``u_regfile``        3,528         2,864
+``u_sequencer``      1,521         1,460
+``u_axil``           1,846         1,799
+top level            6,198         181
+total                43,246        37,079
+===================  ============  ===============
+
+The top level holds the clock tree, the repair and hold buffers named
+outside the units, ties and the reset synchronizers. Lane 0 breaks down by
+function as follows (``make lane-cells``, runs/lane_cells.txt). Each logic
+cell is counted with the register whose data cone holds it.
+
+===================================================  ======  ==========
+Function in ``u_lane0``                              Cells   Area (um2)
+===================================================  ======  ==========
+R4 profile products (five, 6 x 8 bits)               1,448   14,444
+R4 vertical grid blends (ten)                        1,706   17,228
+R5 horizontal grid blends (five)                     2,608   23,148
+R8 step x fraction products (three, 14 x 10 bits)    2,439   23,729
+R10 correction x gain products (three, 13 x 9 bits)  1,877   18,220
+R6, R9 and R11 adders with rounding and saturation   701     7,082
+R4 knot search, R7 knot select and step              1,411   12,347
+line knot positions, R5 fraction shift               451     4,311
+control, gain zeroing, addresses, gate enables       174     1,207
+flip-flops (scan)                                    1,548   98,304
+clock gates                                          14      432
+tie cells                                            333     2,417
+repair buffers                                       269     1,952
+clock tree buffers                                   5       227
+total                                                14,984  225,047
+===================================================  ======  ==========
+
+The multipliers and blends take 10,078 cells, two thirds of the lane. The
+library has no adder cell, so each partial-product bit costs about six
+gates of XOR, NAND, NOR and AOI logic, and the lane holds 1,586 such bits.
+The synthesized lane is already 15,230 cells, so scan, ties and repair do
+not explain the difference from 11,000. An 11,000-cell lane would leave the
+arithmetic about 60% of the cells that it needs.
 
 Pipeline
 --------
@@ -259,15 +309,34 @@ Floorplan
 Outline
 ~~~~~~~
 
-Utilization is the area of the standard cells entering placement (scan
-flip-flops included, no tree or repair buffers) plus the six macros, over
-the core area, as OpenROAD computes it. With ``KNOTS`` = 5 the netlist after
-scan replacement holds 654,946 um2 of cells, and the macros take 860,936 um2
-(four 1024x32 macros of 416.64 x 336.46 um and two 512x64 macros of
-784.48 x 191.34 um). At 56% this needs 2,706,900 um2 of core. With the die
-1.3 times as wide as high and a core ring of about 10 um, the core is 3,916
-sites by 381 rows, 1,879.68 x 1,440.18 um, in a die of 1,899.84 x
-1,462.86 um. The outline is fixed in flow/config.mk.
+Utilization is the area of the standard cells of the placed design plus the
+six macros, over the core area. Fill is left out, and so are the buffers
+and inverters that repair, hold fixing and the clock tree add, while tie
+cells are counted. ``make check-floorplan`` counts it so. The placement of
+run 7 holds 632,763 um2 of such cells, and the macros take 860,936 um2 (four
+1024x32 macros of 416.64 x 336.46 um and two 512x64 macros of
+784.48 x 191.34 um). At 56% they need 2,667,320 um2 of core.
+
+The die is 1.3 times as wide as high. Margins of 10.08 um (21 sites) at the
+sides and 11.34 um (three rows) at the top and bottom keep the rows on the
+0.48 x 0.42 um track grid. The exact solution has 377.996 rows and 3,889.2
+sites, so the core takes 378 rows and 3,889 sites.
+
+==========================  ==========================================
+Figure                      Value
+==========================  ==========================================
+cells, run 7 placement      632,763 um2
+macros                      860,936 um2
+core needed at 56%          2,667,320 um2
+core                        1,866.72 x 1,428.84 um, 2,667,244 um2
+die                         1,886.88 x 1,451.52 um (1.2999:1)
+utilization, run 7          56.00% placed, 56.02% final
+==========================  ==========================================
+
+The outline was first sized from an earlier placement with 629,874 um2 of
+such cells, which gave the same 378 rows and 3,889 sites. Run 7 shares fewer
+tie cells, which accounts for nearly all of the 2,889 um2 between the two.
+The outline is fixed in flow/config.mk.
 
 Macros
 ~~~~~~
@@ -303,11 +372,87 @@ the north edge inside the gap, 10 um in from each macro.
 Placement
 ~~~~~~~~~
 
-The capture registers of each macro are placed by the timing of their
-paths against the macro's pin edge. The placer puts lane 0 along ``u_col0``,
-lane 1 along ``u_col1`` and the register file on the centre line between
-them. Placement regions for the units made global placement diverge, so
-none are used.
+No placement regions are used, because regions for the units made global
+placement diverge. Each unit is placed by its connections and timing alone.
+The figure shows the routed block of run 7 (``6_final.odb``) with every logic
+cell coloured by the unit in its instance name. Repair and hold buffers named
+inside a unit are counted with that unit. Tree buffers and dummy loads are
+drawn as dots, and fill, tap and antenna cells are left out. You can redraw
+it with ``make unit-picture``, which fails if a unit has no cells.
+
+.. figure:: ../runs/placement_units.png
+
+   Placement of run 7 by unit (``make unit-picture``). The bold edge of each
+   macro carries its pins.
+
+The channel between the strips has its centre line at y = 726 um. Lane 0
+fills the southern half of the channel and lane 1 the northern half, each
+from its column macro's pin edge and the west pins to about x = 1,500 um.
+The register file lies on the centre line between them. Coordinates below
+are in um from the lower left corner of the die. The inner box holds the
+middle 90% of a unit's cell area in each direction, because a few stray
+cells stretch the bounding box.
+
+===============  ======  ==========  ============  ==============================  ==============================
+Unit             Cells   Area (um2)  Centroid      Bounding box                    Inner 90%
+===============  ======  ==========  ============  ==============================  ==============================
+``u_lane0``      14,979  224,820     (813, 485)    x 29 to 1,658, y 227 to 903     x 249 to 1,526, y 301 to 633
+``u_lane1``      15,160  224,831     (732, 1,003)  x 26 to 1,691, y 665 to 1,285   x 207 to 1,502, y 777 to 1,215
+``u_regfile``    3,526   125,059     (1,028, 717)  x 450 to 1,542, y 597 to 854    x 516 to 1,482, y 626 to 826
+``u_sequencer``  1,521   28,756      (1,098, 900)  x 362 to 1,466, y 711 to 998    x 422 to 1,400, y 849 to 970
+``u_axil``       1,841   37,660      (953, 1,007)  x 328 to 1,464, y 208 to 1,440  x 510 to 1,418, y 879 to 1,325
+clock tree       1,960   79,643      (836, 787)    x 85 to 1,680, y 212 to 1,421   x 281 to 1,403, y 395 to 1,181
+top level        4,170   46,024      (882, 819)    x 10 to 1,877, y 208 to 1,440   x 118 to 1,559, y 353 to 1,261
+===============  ======  ==========  ============  ==============================  ==============================
+
+The pixel input registers (R1) sit within 170 um of the west pins. The
+column capture registers (R3) of each lane lie 10 to 290 um from the pin edge
+of their column macro. The output registers (R12) sit 210 to 340 um west of
+the east pins, and the worst ``m_axis_*`` output keeps +3.133 ns of slack.
+Most of ``u_axil`` lies in the middle of the channel beside the sequencer,
+and only some of its port registers sit under the north pin gap. Its ports
+keep at least +6.8 ns of slack.
+
+The row and grid reads do not follow the plan. The sequencer lies between
+the pin edges but much nearer the north pair of macros. Its row capture
+registers sit at y = 875 to 1,000 um, 110 to 230 um below the pin edge of
+``u_row0`` and ``u_row1`` but 530 to 650 um above that of ``u_row2``. Its
+grid capture registers sit at y = 720 to 870 um, 370 to 520 um above the pin
+edge of ``u_grid``. The table engine's
+capture banks in ``u_axil`` sit beside them, and its ``u_col0`` bank sits
+about 1,000 um from that macro. The placer put these registers next to the
+logic that reads them (line values, register file write port, table read
+data), and no constraint holds them against the macros. The grid read is the
+worst path of the block.
+
+=========================  ====================================  ==============  ==============  ===========
+Macro                      Capture registers                     Distance (um)   Transport (ns)  Slack (ns)
+=========================  ====================================  ==============  ==============  ===========
+``u_grid``                 ``u_sequencer/grid_capture``          670 to 890      0.826           +1.249
+``u_grid``                 ``u_axil/u_engine.u_capture_grid``    680 to 1,040    0.831           +1.344
+``u_row2``                 ``u_sequencer/row_capture``           540 to 730      0.448           +1.636
+``u_row2``                 ``u_axil/u_engine.u_capture_row2``    540 to 730      0.448           +1.646
+``u_col0``                 ``u_axil/u_engine.u_capture_col0``    1,040 to 1,300  1.171           +1.767
+``u_row1``                 ``u_sequencer/row_capture``           330 to 630      0.376           +1.789
+``u_row0``                 ``u_sequencer/row_capture``           130 to 380      0.210           +2.037
+``u_col1``                 ``u_axil/u_engine.u_capture_col1``    630 to 880      0.867           +2.259
+``u_col1``                 ``u_lane1/r3_profile``, ``r3_gain``   10 to 420       0.412           +2.633
+``u_col0``                 ``u_lane0/r3_profile``, ``r3_gain``   30 to 500       0.430           +2.667
+=========================  ====================================  ==============  ==============  ===========
+
+Distance is measured from the macro's ``A_DOUT`` pin to the register's ``D``
+pin along x and y. Transport is the delay from ``A_DOUT`` to ``D`` on the
+group's worst path, and slack is that path's setup slack. A register within
+150 um of its macro pin sees under 0.01 ns of transport. The distance
+therefore costs about 0.8 ns of slack on the grid reads, 0.45 ns on the
+``u_row2`` reads and 1.2 ns on the table engine's ``u_col0`` reads. The
+block still meets setup with +1.249 ns, so no placement was changed.
+
+The slacks are those of sign-off run 7 at slow_1p08V_125C in mode ``func``.
+The transport figures come from ``report_checks`` on ``6_final.odb`` with
+run 7's slow parasitics, with the libraries and constraints read as
+sign-off reads them. That analysis gives the same worst slack of +1.249 ns. Hold and the other corners were not read for this
+section.
 
 Power grid
 ~~~~~~~~~~

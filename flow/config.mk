@@ -46,11 +46,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
 export ABC_AREA = 1
 
 # Floorplan
-# The outline is derived from the cells that enter placement, after scan replacement,
-# ABC buffer removal and tie sharing, without repair buffers: 629,874 um2 of cells and
-# 860,936 um2 of SRAMs at 56% need 2,662,161 um2 of core. 3889 sites by 378 rows give
-# 1866.72 x 1428.84 um (55.89%), and margins of 10.08 and 11.34 um, which keep the rows
-# on the track grid, make the die 1886.88 x 1451.52 um (1.2999:1).
+# The outline is sized from the placed cells without repair and tree buffers, as
+# check-floorplan counts them. Run 7 places 632,763 um2 of them, and with 860,936 um2 of
+# SRAMs at 56% they need 2,667,320 um2 of core. 378 rows (377.996 rounded up) and 3889
+# sites for a 1.3:1 die give 1866.72 x 1428.84 um (56.00%), and margins of 10.08 and
+# 11.34 um, which keep the rows on the track grid, make the die 1886.88 x 1451.52 um.
 export DIE_AREA = 0 0 1886.88 1451.52
 export CORE_AREA = 10.08 11.34 1876.80 1440.18
 export REMOVE_ABC_BUFFERS = 1

@@ -363,3 +363,28 @@ sources.VSS = [
     ["TopMetal1", 1748.88, 1300.00],
     ["TopMetal1", 1849.68, 1300.00],
 ]
+
+# Committed hand-off views, built again by make views
+[[rebuilt]]
+committed = "views/monreale_dmc.lef"
+built = "build/views/monreale_dmc.lef"
+
+[[rebuilt]]
+committed = "views/monreale_dmc_slow.lib"
+built = "build/views/monreale_dmc_slow.lib"
+
+[[rebuilt]]
+committed = "views/monreale_dmc_fast.lib"
+built = "build/views/monreale_dmc_fast.lib"
+
+[[rebuilt]]
+committed = "views/monreale_dmc_func.sdc"
+built = "build/views/monreale_dmc_func.sdc"
+
+[[rebuilt]]
+committed = "views/monreale_dmc_shift.sdc"
+built = "build/views/monreale_dmc_shift.sdc"
+
+[[rebuilt]]
+committed = "views/monreale_dmc_scan_chains.txt"
+built = "build/views/monreale_dmc_scan_chains.txt"
