@@ -37,7 +37,7 @@ help:
 	@echo "make signoff     the whole sign-off from a clean checkout"
 
 # Checks of every landing
-ci: signoff-function xcheck xcheck-fault param-check param-check-fault no-tm2-fault \
+ci: signoff-function bench bench-regfile-fault xcheck xcheck-fault param-check param-check-fault no-tm2-fault \
     place check-floorplan check-floorplan-fault placed-read-ports-fault placed-scan-shift placed-scan-shift-fault \
     placed-scan-chains placed-abstract views-rails signoff-early
 

@@ -130,7 +130,9 @@ covers it. Bench runs are the ``+test=`` runs of tb/monreale_dmc_tb.sv, and
        slot tagged with that node row. Tables written before a TUSER apply
        from line 0.
      - bench ``tables``: writes during the vertical blanking after the
-       prefetch, and after reset before the first frame
+       prefetch, and after reset before the first frame. Bench
+       ``grid_collision``: grid writes that meet a lane's read of the same
+       register-file entry, with the register file checker of ``make bench``
    * - DR-12
      - The asynchronous reset clears the engine's SRAM address and data while
        the enable, reset at a clock edge, is still high, so the macro writes

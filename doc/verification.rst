@@ -27,36 +27,67 @@ handshake and BVALID, beats near a reset edge, status clears between the
 handshake and BVALID), either outcome is accepted inside the window and
 nothing outside it.
 
-=============  ==================================================================
-Run            Content
-=============  ==================================================================
-``workload``   all six tables loaded with random non-zero data, 480-beat lines at
-               a beat a cycle with exactly 48 idle cycles, lines 0 to 135 and
-               2044 to 2051, gives ``mpixels_per_s`` and ``latency_cycles``
-``resets``     each reset alone in mid-traffic, an access and a TUSER frame in
-               the first cycle after each reset, both resets at minimum length
-               alone and together from a random state, a reset in each of 24
-               cycles of row, grid, column and read accesses, then read-back
-``tables``     writes and reads on every macro during video, writes to the line
-               already prepared, writes in the vertical blanking and after reset
-``dr1``        DR-1: core reset released in mid-line, early TUSER at line 100,
-               32-node loads with exactly 48 idle cycles
-``dr2_dr3``    DR-2 and DR-3: a column write held by back-to-back lines, each
-               reset with an access queued, waiting or completing
-``dr4_dr5``    DR-4 and DR-5: live column rewrites, staging cases, a status
-               clear swept against an event over 37 core cycles
-``errors``     early TUSER, TUSER in mid-line, a 520-beat line, a long frame,
-               short blanking, one-line frames, a 4096-line frame with row and
-               grid accesses during lines 3072 and up
-``registers``  reset values, byte strobes, shift clamp, unmapped addresses,
-               write and read together, accesses during a core reset,
-               correction off, settings written around a TUSER
-``unlocked``   video before the first TUSER, LONG_LINE and POSITION while
-               unlocked, the first TUSER's line 0, short reset pulses
-=============  ==================================================================
+==================  ==================================================================
+Run                 Content
+==================  ==================================================================
+``workload``        all six tables loaded with random non-zero data, 480-beat lines at
+                    a beat a cycle with exactly 48 idle cycles, lines 0 to 135 and
+                    2044 to 2051, gives ``mpixels_per_s`` and ``latency_cycles``
+``resets``          each reset alone in mid-traffic, an access and a TUSER frame in
+                    the first cycle after each reset, both resets at minimum length
+                    alone and together from a random state, a reset in each of 24
+                    cycles of row, grid, column and read accesses, then read-back
+``tables``          writes and reads on every macro during video, writes to the line
+                    already prepared, writes in the vertical blanking and after reset
+``dr1``             DR-1: core reset released in mid-line, early TUSER at line 100,
+                    32-node loads with exactly 48 idle cycles
+``dr2_dr3``         DR-2 and DR-3: a column write held by back-to-back lines, each
+                    reset with an access queued, waiting or completing
+``dr4_dr5``         DR-4 and DR-5: live column rewrites, staging cases, a status
+                    clear swept against an event over 37 core cycles
+``errors``          early TUSER, TUSER in mid-line, a 520-beat line, a long frame,
+                    short blanking, one-line frames, a 4096-line frame with row and
+                    grid accesses during lines 3072 and up
+``registers``       reset values, byte strobes, shift clamp, unmapped addresses,
+                    write and read together, accesses during a core reset,
+                    correction off, settings written around a TUSER
+``unlocked``        video before the first TUSER, LONG_LINE and POSITION while
+                    unlocked, the first TUSER's line 0, short reset pulses
+``grid_collision``  four 480-beat lines during which grid node rows 0 and 1 are
+                    rewritten node by node, each write timed to reach the register
+                    file while a lane reads that node, so that every entry sees a
+                    read and a write in one cycle
+==================  ==================================================================
 
-The nine runs take about 5 s together in Verilator. ``make bench`` builds and
+The ten runs take about 6 s together in Verilator. ``make bench`` builds and
 runs them.
+
+Register file checker
+---------------------
+
+tb/dmc_regfile_checker.sv is bound to every ``dmc_grid_regfile`` and holds
+the register file to its rule in the plan. It keeps its own copy of each
+entry from the write port and of each read port's index register, and in
+every cycle in which a data register loads it expects the entry as it was
+before that edge. A read and a write of the same entry in one cycle must
+therefore return the old value. A mismatch is a ``$error``, which stops the
+run. The checker also counts the reads that meet a write of their entry, and
+``grid_collision`` fails unless every one of the 32 entries has had such a
+read. With seed 10 the run counts 128 such reads, and the checker compares
+575,904 reads in ``workload`` alone.
+
+Sign-off's ``design`` check rejects a bench that reaches inside the design,
+and a ``bind`` counts as such. design.json therefore lists only the checker's
+result package (tb/dmc_regfile_check_pkg.sv), and ``make bench`` adds the
+checker and passes ``+regfile_checker``, with which every run fails if no
+checker is bound. Under ``signoff run`` the ``grid_collision`` run checks
+the ports alone and says that it counted nothing.
+
+``make bench-regfile-fault`` applies tests/cases/regfile_entry7_clock.patch to
+a copy of the RTL, which clocks entry 7 on the falling edge, and runs
+``grid_collision`` on it. The checker stops the run at the first read of
+entry 7 in the cycle of its write (port 1 read the new word 0x3036a where
+0xbf9d8 was due), and the target passes only on that message.
 
 Coverage and mutants
 --------------------
@@ -88,8 +119,14 @@ entry 7, which then takes its write half a cycle early. That changes only a
 read of entry 7 in the same cycle as its write. The sequencer's own loads
 never meet a read of a ready line, and a table write meets a read only
 inside the window between the address handshake and BVALID, where the
-specification allows the old or the new word. No test that keeps to the
-specification can see it, so it stays as a listed survivor.
+specification allows the old or the new word. ``grid_collision`` makes that
+read happen, and the register file checker catches this fault in ``make
+bench-regfile-fault``, but sign-off's mutants check cannot use the checker
+for two reasons. It builds only the bench that design.json lists, which may
+not reach inside the design, and it simulates each mutant in a flattened
+netlist of the top in which no ``dmc_grid_regfile`` exists for a ``bind`` to
+attach to. Run by hand on mutant 11 in sign-off's mutant build,
+``grid_collision`` passes at the ports. The mutant stays a listed survivor.
 
 Own checks
 ----------
@@ -108,6 +145,20 @@ Check                      What it holds                                        
 ``make no-tm2``            no shape on TopMetal2 in the GDS                     a GDS with one TopMetal2 box
 ``make scan-shift``        all eight chains traced in the netlist and shifted   a cut chain and two crossed
                            in Verilator in shift mode, every output compared    chains
+``make bench``             every register file read against its entry as it     entry 7 clocked on the falling
+                           was before the edge (register file checker)          edge, ``bench-regfile-fault``
+``make check-abstract``    supply pins on the TopMetal1 straps, uncovered,      a LEF with four faults
+                           nothing on TopMetal2, signal pins on their edge
+                           and layer
+``make integrator-rails``  chip TopMetal2 rails over the abstract land a via    VSS straps moved to Metal5
+                           on every crossing, at sign-off's feed points
+``make sdc-readback``      hand-off SDCs read without a warning and give        one renamed port
+                           sign-off's worst slacks
+``make scan-chains``       the chains traced from each ``scan_in`` to its       chain 3 cut after its first
+                           ``scan_out``, every flip-flop once                   flip-flop
+``make path-classes``      the worst slack of every class, each class           two empty classes and a wrong
+                           matching a path, and sign-off's worst slacks         sign-off figure
+``make unit-picture``      every unit has placed cells                          sequencer cells renamed
 =========================  ===================================================  ===============================
 
 Not covered
