@@ -109,3 +109,36 @@ beside this table give the tool's lines and the causes.
      - 43,246
      - 767,279
      - 05-hold-margin.rst
+   * - 8
+     - d271261
+     - sign-off of run 7 under the lock with the die area, SIGNOFF PASS
+     - +1.249
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 43,246
+     - 767,279
+     - 06-closure.rst
+   * - 9
+     - d271261
+     - from the tree with 0.15 ns hold margin, timing sign-off only
+     - +1.253
+     - 0
+     - +0.039
+     - 0
+     - not run
+     - not counted
+     - not recorded
+     - 06-closure.rst
+   * - 10
+     - d271261
+     - sign-off of run 7 with the committed views, ``--record``, SIGNOFF PASS
+     - +1.249
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 43,246
+     - 767,279
+     - 06-closure.rst
