@@ -80,7 +80,8 @@ signoff-early: place
 signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory read-ports READ_PORTS_REPORT=runs/read_ports.txt || status=1; \
+	$(MAKE) --no-print-directory read-ports READ_PORTS_REPORT=runs/read_ports.txt \
+	  READ_PORTS_SPEF=$(SIGNOFF_OUT)/monreale_dmc/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) --no-print-directory no-tm2 || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \

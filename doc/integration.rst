@@ -110,6 +110,9 @@ What the views rest on
   Use the kit's copy.
 * The kit's extraction rules are nominal, so the slow and fast parasitics
   take their capacitance times 1.12 and 0.88, as the sign-off timing does.
+* The GDS holds filler cells but no metal fill, and sign-off ran the kit's
+  DRC deck without its density rules. Metal fill over the block and the
+  density check are left to the chip.
 
 Clocks
 ------

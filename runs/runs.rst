@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at
+Each row is one run of the flow or of sign-off that decided something. Timing is at
 slow_1p08V_125C (setup) and the worst corner (hold). Figures up to the tree
 are the flow's own, with placement parasitics and ideal clocks before the
 tree; routed figures are sign-off's, from extracted parasitics. The records
@@ -142,3 +142,25 @@ beside this table give the tool's lines and the causes.
      - 43,246
      - 767,279
      - 06-closure.rst
+   * - 11
+     - d271261 (commit 5b4ca00)
+     - clean checkout, ``make signoff``, SIGNOFF PASS
+     - +1.249
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 43,246
+     - 767,279
+     - 07-views-and-release.rst
+   * - 12
+     - d271261 (commit 5b4ca00)
+     - ``signoff run --release`` on run 11, SIGNOFF PASS
+     - +1.249
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 43,246
+     - 767,279
+     - 07-views-and-release.rst

@@ -11,18 +11,22 @@ at 106 MHz with six SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off.** The whole `signoff run signoff/monreale_dmc.toml`
-on run 7 ended `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels,
-faults and record not applicable), and the project's own checks passed on
-the same database. `make signoff` from a clean checkout of commit a8ebb12
-rebuilt every stage and gave the same figures and `SIGNOFF PASS` (30 checks,
-record within 2% of runs/signoff.csv), with the project's own checks
-passing.
+**Status: release 1.0, signed off.** The figures below come from commit
+5b4ca00. A clean checkout of it rebuilt every stage with `make signoff`
+(run 11), which ended `SIGNOFF PASS` (31 checks) with every own check
+passing, and `signoff run signoff/monreale_dmc.toml --release` then ended
+`SIGNOFF PASS` as a release with nothing open (run 12,
+runs/07-views-and-release.rst). The read-port
+report of that routed database is runs/read_ports.txt. The hand-off views
+are built by `make views` and described in doc/integration.rst. The
+abstract, the timing models, the hand-off SDCs and the scan chain order are
+committed in views/.
 
 ## Targets and results
 
-Figures come from the sign-off run of run 7 (runs/runs.rst, RTL d271261,
-flow as of commit 4b2356a) unless the row names another source.
+Figures come from the sign-off of run 7's routed database (runs/runs.rst,
+RTL d271261), which runs 10 and 11 reproduced exactly, unless the row names
+another source.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -77,7 +81,12 @@ The views and sign-off rest on the standard-cell Liberty installed with the
 flow (revision 0.1.3). With the kit's revision 0.1.4, four scan hops miss
 hold at the fast corner by up to 16 ps (runs/06-closure.rst, run 9).
 
-No item is pending.
+No item is pending. Release 1.0 closes the closure work at the frozen
+outline (die area, paths by class, placement by unit, the plan's figures)
+and the hand-off (stand-alone SDCs, a connectable abstract, committed views,
+integration notes). What stays open is listed above: the corrected cell
+estimate, the surviving mutant, capture mode not timed, the bench at
+`KNOTS` = 5 only, and the Liberty revision that the views rest on.
 
 RTL freeze: the RTL of commit d271261 is frozen. Any later change to rtl/
 needs a reason from a report, a review finding or a failing test.
@@ -113,6 +122,6 @@ IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 | `make signoff` | every stage from a clean checkout, the views, `signoff run`, the project's own checks and the reports under runs/ |
 | `make picture`, `make unit-picture` | the routed layout and the placement by unit, as PNG under runs/ |
 
-`make ci` is what CI runs (.ci/run), in about 15 minutes. `make signoff`
-takes about an hour on 12 threads. `build/` is a work folder and is not
+`make ci` is what CI runs (.ci/run), in about 19 minutes. `make signoff`
+takes about 55 minutes, with the flow on 6 threads. `build/` is a work folder and is not
 committed.
