@@ -25,6 +25,10 @@ include scripts/check_floorplan.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/integration.mk
+include scripts/lib_revisions.mk
+include scripts/rc_correlation.mk
+include scripts/pin_route.mk
+include scripts/slew_report.mk
 
 .PHONY: help ci signoff-function signoff-early signoff
 
@@ -87,4 +91,6 @@ signoff: final views
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-abstract integrator-rails sdc-readback || status=1; \
 	$(MAKE) --no-print-directory path-classes integration-figures lane-cells || status=1; \
+	$(MAKE) --no-print-directory chip-pin-route chip-pin-route-fault || status=1; \
+	$(MAKE) --no-print-directory lib-revisions rc-correlation slew-report || status=1; \
 	exit $$status

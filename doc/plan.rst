@@ -255,6 +255,20 @@ holds the ``s_axil_aclk`` flip-flops, so no chain changes clock and no
 lockup latch is needed. Clock gates are ``sg13g2_slgcp_1`` cells behind
 ``dmc_clock_gate``, with ``scan_en`` as their test enable.
 
+A scan hop has no logic between its flip-flops, so it meets hold only where the
+capturing clock does not arrive much later than the launching one. The 70 clock
+gates and the two clock ports split the flip-flops into 72 clock groups, and
+the tree clocks some groups up to 170 ps later than others at
+fast_1p32V_m40C (register-file entries latest). The chains are therefore built
+in two steps. After global placement, each group is kept whole and in
+placement order, and the groups are taken in placement order and cut into
+chains of 630 or 631. Once the tree is built, the groups of each chain are put
+in order of falling clock arrival, and inside a group the flip-flops go from
+late to early in steps of 20 ps. Each chain then crosses from one group to the
+next once, always from a later clock to an earlier one, which favours hold. No
+lockup element is needed, because shift holds hold at every crossing this way
+and setup has 40 ns.
+
 Budgets
 -------
 

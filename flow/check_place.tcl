@@ -25,7 +25,7 @@ foreach line [split $sdc_log "\n"] {
     fail "constraint: [string trim $line]"
   }
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # Find unconstrained endpoints and unclocked registers

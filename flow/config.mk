@@ -26,13 +26,19 @@ export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Corners
+# The cells' Liberty is the kit's own revision, which sign-off reads too, in place of
+# the older copy that comes with the platform.
+CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 export CORNERS = slow fast
-export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 # The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner.
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+# Wire values per corner, fitted to sign-off's extraction (flow/layer_rc.tcl), in place
+# of the platform's one set, which reads hold about 19 ps optimistic at the fast corner.
+export LAYER_PARASITICS_FILE = $(MONREALE_FLOW_DIR)/layer_rc.tcl
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -77,9 +83,11 @@ export POST_GLOBAL_PLACE_TCL = $(MONREALE_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(MONREALE_FLOW_DIR)/tie_share.tcl
 export POST_DETAIL_PLACE_TCL = $(MONREALE_FLOW_DIR)/global_connect.tcl
 # Extracted wires at the slow corner read slew and load about 15% above the estimates
-# that repair_design works from, so it repairs with 20% to spare.
+# that repair_design works from, so it repairs with 20% to spare. Long single-load nets
+# read more than that, so a second repair splits every net over 500 um.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+export POST_RESIZE_TCL = $(MONREALE_FLOW_DIR)/wire_repair.tcl
 
 # Clock tree
 # Liberty allows a fanout of 8 on every net, clock nets too.
@@ -89,9 +97,10 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(MONREALE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(MONREALE_FLOW_DIR)/post_cts.tcl
-# Hold is repaired with 100 ps to spare. Sign-off's minimum-RC extraction read six scan
-# hops into gated register-file entries 24 ps short at the fast corner with 50 ps.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired with 30 ps to spare. With the fitted wire values, the global-route
+# estimate of run 7 reads hold within 16 ps of sign-off at the fast corner at 19 of 20
+# endpoints, and the routed-layout repair takes the rest.
+export HOLD_SLACK_MARGIN = 0.03
 # Setup is repaired with 0.3 ns to spare, since global route reads it about 0.6 ns worse.
 export SETUP_SLACK_MARGIN = 0.3
 
@@ -104,3 +113,8 @@ export OR_SEED = 42
 # Finishing
 # The filler leaves out decap cells, which can break spacing to wires when added after routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Closure
+# Hold misses that remain on the routed layout, timed with sign-off's extraction, are
+# repaired to this margin.
+export ECO_HOLD_MARGIN = 0.01

@@ -14,7 +14,7 @@ proc fail { message } {
 # The kit's 512x64 Liberty is read, because the copy in the flow platform gives the
 # A_DOUT capacitance limit as the string "6.4e-14" in a pF library.
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 read_liberty $cell_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
   read_liberty $sram_dir/${macro}_slow_1p08V_125C.lib

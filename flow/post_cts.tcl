@@ -215,6 +215,10 @@ while { $gap > $stage_delay / 2.0 && $added < 30 } {
 }
 puts [format "post_cts: %d buffers ahead of the s_axil_aclk tree, now %.3f ns from clk" $added $gap]
 
+# Order the scan chains by clock arrival
+estimate_parasitics -placement
+source $::env(MONREALE_FLOW_DIR)/scan_order.tcl
+
 # Repair setup and hold
 estimate_parasitics -placement
 repair_timing_helper

@@ -2,7 +2,7 @@
 
 set out_file $::env(SCAN_CHAINS_FILE)
 set chain_count 8
-set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 read_liberty $cell_dir/sg13g2_stdcell_typ_1p20V_25C.lib
 read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]

@@ -163,8 +163,49 @@ foreach inst $sync_flops {
 }
 puts "scan_stitch: [llength $first_stages] synchronizer first stages kept off the chain ends"
 
+# Group the registers by clock gate
+# Each gate's registers stay together in a chain, so that a chain changes clock branch
+# only where one group ends. post_cts.tcl orders the groups of each chain once the
+# tree's arrivals are known.
+proc clock_group { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc grouped_order { flops band_height group_band } {
+  set members [dict create]
+  foreach inst $flops {
+    dict lappend members [clock_group $inst] $inst
+  }
+  set keyed {}
+  dict for {group insts} $members {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      lassign [location $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $insts]
+    set row [expr { $sum_y / $count / $group_band }]
+    set along [expr { $sum_x / $count }]
+    lappend keyed [list $row [expr { $row % 2 ? -$along : $along }] $group]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[serpentine [dict get $members [lindex $item 2]] $band_height]
+  }
+  puts "scan_stitch: [dict size $members] clock groups"
+  return $ordered
+}
+
 # Cut the clk registers into equal chains
-set ordered [serpentine $core_flops $band_height]
+set ordered [grouped_order $core_flops $band_height [ord::microns_to_dbu 300.0]]
 set chains {}
 set total [llength $ordered]
 for { set chain 0 } { $chain < $core_chains } { incr chain } {

@@ -1,5 +1,138 @@
 # Hand-off views of one corner
 
+# Remove one rectangle from a list of rectangles
+proc subtract_rect {rects cut} {
+  lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+  set result {}
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if {$cut_x0 >= $x1 || $cut_x1 <= $x0 || $cut_y0 >= $y1 || $cut_y1 <= $y0} {
+      lappend result $rect
+      continue
+    }
+    if {$cut_x0 > $x0} {
+      lappend result [list $x0 $y0 $cut_x0 $y1]
+    }
+    if {$cut_x1 < $x1} {
+      lappend result [list $cut_x1 $y0 $x1 $y1]
+    }
+    set middle_x0 [expr {max($x0, $cut_x0)}]
+    set middle_x1 [expr {min($x1, $cut_x1)}]
+    if {$cut_y0 > $y0} {
+      lappend result [list $middle_x0 $y0 $middle_x1 $cut_y0]
+    }
+    if {$cut_y1 < $y1} {
+      lappend result [list $middle_x0 $cut_y1 $middle_x1 $y1]
+    }
+  }
+  return $result
+}
+
+# Cut rectangles out of one layer's obstruction in the text of an abstract
+proc cut_obstruction {text layer cuts} {
+  set lines [split $text "\n"]
+  set obstruction [lsearch -exact $lines "  OBS"]
+  set first [expr {$obstruction < 0 ? -1 : [lsearch -exact -start $obstruction $lines "    LAYER $layer ;"]}]
+  if {$first < 0} {
+    error "views: no $layer obstruction in the abstract"
+  }
+  incr first
+  set rects {}
+  set pattern {^     RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$}
+  for {set last $first} {[regexp $pattern [lindex $lines $last] -> x0 y0 x1 y1]} {incr last} {
+    lappend rects [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+  }
+  foreach cut $cuts {
+    set rects [subtract_rect $rects $cut]
+  }
+  if {![llength $rects]} {
+    error "views: the cuts leave no $layer obstruction"
+  }
+  set new_lines {}
+  foreach rect [lsort -integer -index 0 [lsort -integer -index 1 $rects]] {
+    set values [lmap value $rect {string trimright [string trimright [format %.3f [ord::dbu_to_microns $value]] 0] .}]
+    lappend new_lines "     RECT  [join $values] ;"
+  }
+  set lines [lreplace $lines $first [expr {$last - 1}] {*}$new_lines]
+  return [list [join $lines "\n"] [llength $rects]]
+}
+
+# Clear every signal pin of its own layer's obstruction
+# The block-wide Metal2 to Metal4 rectangles of write_abstract_lef cover the signal pins
+# too, so a router that keeps its spacing from an obstruction cannot reach them. Each
+# pin is cut out by the spacing that its layer needs between the pin and a block-wide
+# shape alongside it, and the obstruction stays everywhere else.
+proc cut_signal_pins {text} {
+  set tech [ord::get_db_tech]
+  if {![regexp {\n  SIZE (\S+) BY (\S+) ;} $text -> width height]} {
+    error "views: no macro size in the abstract"
+  }
+  set widest [ord::microns_to_dbu [expr {min($width, $height)}]]
+  set cuts {}
+  set spacings {}
+  set pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+      set use SIGNAL
+      set shapes {}
+      continue
+    }
+    if {$pin eq ""} {
+      continue
+    }
+    regexp {^    USE (\S+) ;$} $line -> use
+    regexp {^      LAYER (\S+) ;$} $line -> layer
+    if {[regexp {^        RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $line -> x0 y0 x1 y1]} {
+      lappend shapes [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]]
+    }
+    if {$line ne "  END $pin"} {
+      continue
+    }
+    set pin ""
+    if {$use in {POWER GROUND}} {
+      continue
+    }
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      set tech_layer [$tech findLayer $layer]
+      set spacing [$tech_layer getSpacing]
+      if {[$tech_layer hasV55SpacingRules]} {
+        set spacing [$tech_layer findV55Spacing $widest [expr {max($x1 - $x0, $y1 - $y0)}]]
+      }
+      dict lappend cuts $layer [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+        [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+      dict lappend spacings $layer $spacing
+    }
+  }
+  if {![dict size $cuts]} {
+    error "views: no signal pin in the abstract"
+  }
+  foreach layer [lsort [dict keys $cuts]] {
+    lassign [cut_obstruction $text $layer [dict get $cuts $layer]] text rect_count
+    set spacing [join [lmap value [lsort -unique -integer [dict get $spacings $layer]] {ord::dbu_to_microns $value}] ", "]
+    puts "views: cut [llength [dict get $cuts $layer]] signal pins out of the $layer obstruction at $spacing um, $rect_count rectangles left"
+  }
+  return $text
+}
+
+# Clear the signal pins of an abstract written earlier
+# With VIEWS_CUT_LEF set, the session only cuts the signal pins out of that abstract
+# and writes the result to VIEWS_CUT_OUT. Its TopMetal1 straps were cleared when it
+# was written, from the database.
+if {[info exists ::env(VIEWS_CUT_LEF)]} {
+  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+  set file [open $::env(VIEWS_CUT_LEF)]
+  set text [read $file]
+  close $file
+  regsub {^# Generated [^\n]*\n} $text {} text
+  set text [cut_signal_pins $text]
+  set file [open $::env(VIEWS_CUT_OUT) w]
+  puts -nonewline $file "# Generated by flow/views.tcl (VIEWS_CUT_LEF) from $::env(VIEWS_CUT_LEF)\n$text"
+  close $file
+  puts "views: wrote $::env(VIEWS_CUT_OUT)"
+  exit
+}
+
 # Each corner gets a session of its own. With two corners loaded, the fast timing
 # model takes the slow clock-to-output delays and hides hold misses at the chip.
 set corner $::env(VIEWS_CORNER)
@@ -19,7 +152,7 @@ proc prepend_line {path line} {
 
 # Read the corner's libraries and the final layout
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 if { $corner == "slow" } {
   set suffix slow_1p08V_125C
   set sram_suffix slow_1p08V_125C
@@ -56,7 +189,14 @@ report_worst_slack -min
 
 # Write the timing model
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
-prepend_line $out/${design}_$corner.lib "/* Generated by make views (flow/views.tcl), mode func, corner $corner */"
+set file [open $cell_dir/sg13g2_stdcell_$suffix.lib]
+set cell_header [read $file 4000]
+close $file
+if { ![regexp {\$Revision: ([0-9.]+) \$} $cell_header -> cell_revision] } {
+  error "views: no revision in $cell_dir/sg13g2_stdcell_$suffix.lib"
+}
+prepend_line $out/${design}_$corner.lib \
+  "/* Generated by make views (flow/views.tcl), mode func, corner $corner, sg13g2_stdcell revision $cell_revision */"
 puts "views: wrote $out/${design}_$corner.lib"
 
 # Write the abstract and the netlist once
@@ -71,33 +211,6 @@ if { $corner == "slow" } {
 # the VDD and VSS straps included, so the chip could not land its TopMetal2 vias on them.
 # The rectangle is cut back to TopMetal1 spacing around every strap, and the gaps between
 # the straps stay obstructed.
-proc subtract_rect {rects cut} {
-  lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
-  set result {}
-  foreach rect $rects {
-    lassign $rect x0 y0 x1 y1
-    if {$cut_x0 >= $x1 || $cut_x1 <= $x0 || $cut_y0 >= $y1 || $cut_y1 <= $y0} {
-      lappend result $rect
-      continue
-    }
-    if {$cut_x0 > $x0} {
-      lappend result [list $x0 $y0 $cut_x0 $y1]
-    }
-    if {$cut_x1 < $x1} {
-      lappend result [list $cut_x1 $y0 $x1 $y1]
-    }
-    set middle_x0 [expr {max($x0, $cut_x0)}]
-    set middle_x1 [expr {min($x1, $cut_x1)}]
-    if {$cut_y0 > $y0} {
-      lappend result [list $middle_x0 $y0 $middle_x1 $cut_y0]
-    }
-    if {$cut_y1 < $y1} {
-      lappend result [list $middle_x0 $cut_y1 $middle_x1 $y1]
-    }
-  }
-  return $result
-}
-
 if { $corner == "slow" } {
   set block [ord::get_db_block]
   set spacing [[[ord::get_db_tech] findLayer TopMetal1] getSpacing]
@@ -119,25 +232,13 @@ if { $corner == "slow" } {
   set file [open $out/$design.lef]
   set text [read $file]
   close $file
-  set obstruction {(\n  OBS\n(?:    LAYER [^\n]*\n(?:     RECT [^\n]*\n)+)*?    LAYER TopMetal1 ;\n)((?:     RECT [^\n]*\n)+)}
-  if {![regexp $obstruction $text -> head rect_lines]} {
-    error "views: no TopMetal1 obstruction in $out/$design.lef"
-  }
-  set rects {}
-  foreach {- x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $rect_lines] {
-    lappend rects [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
-  }
-  foreach cut $cuts {
-    set rects [subtract_rect $rects $cut]
-  }
-  set new_lines ""
-  foreach rect [lsort -integer -index 0 [lsort -integer -index 1 $rects]] {
-    set values [lmap value $rect {string trimright [string trimright [format %.3f [ord::dbu_to_microns $value]] 0] .}]
-    append new_lines "     RECT  [join $values] ;\n"
-  }
-  set text [string map [list $head$rect_lines $head$new_lines] $text]
+  lassign [cut_obstruction $text TopMetal1 $cuts] text rect_count
+  puts "views: cut [llength $cuts] supply straps out of the TopMetal1 obstruction, $rect_count rectangles left"
+
+  # Clear the signal pins
+  set text [cut_signal_pins $text]
+
   set file [open $out/$design.lef w]
   puts -nonewline $file "# Generated by make views (flow/views.tcl) from the routed layout\n$text"
   close $file
-  puts "views: cut [llength $cuts] supply straps out of the TopMetal1 obstruction, [llength $rects] rectangles left"
 }

@@ -7,7 +7,7 @@ puts "integration-figures: $corner corner"
 
 # Read the corner's libraries, the routed block and sign-off's parasitics
 # The SRAMs have no -40 C view, so their -55 C view stands in at the fast corner.
-set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sram_corner [string map {m40C m55C} $corner]
 read_liberty $cell_dir/sg13g2_stdcell_$corner.lib

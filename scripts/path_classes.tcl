@@ -78,7 +78,7 @@ if {$step eq "table"} {
     puts $channel "Database:    $input(database)"
     puts $channel "Parasitics:  $input(parasitics)/CORNER.spef"
     puts $channel "Sign-off:    $input(signoff)"
-    puts $channel "Libraries:   the flow's standard cells and 512x64 SRAM, the PDK's 1024x32 SRAM"
+    puts $channel "Libraries:   the kit's standard cells (sg13g2_stdcell revision 0.1.4) and 1024x32 SRAM, the flow's 512x64 SRAM"
     puts $channel "Timing:      constraints/MODE.sdc, SCAN_ENABLE_FREE 0, propagated clocks, OCV, one session per mode and corner"
     puts $channel ""
     puts $channel "Worst slack against sign-off (ns)"
@@ -196,7 +196,7 @@ switch -- $corner {
 # Sign-off reads its own copy of the flow's 512x64 Liberty, in which one
 # max_capacitance is rewritten as a number. Delays are the same.
 set libraries [list \
-    $flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib \
+    $pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
     $pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_$macro_corner.lib \
     $flow/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$macro_corner.lib]
 set spef $parasitics/$corner.spef

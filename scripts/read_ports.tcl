@@ -6,7 +6,6 @@ set report [expr {[info exists ::env(READ_PORTS_REPORT)] ? $::env(READ_PORTS_REP
 set spef [expr {[info exists ::env(READ_PORTS_SPEF)] ? $::env(READ_PORTS_SPEF) : ""}]
 set sdc [expr {[info exists ::env(READ_PORTS_SDC)] ? $::env(READ_PORTS_SDC) : "constraints/func.sdc"}]
 set pdk [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
-set flow [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 
 proc fail {message} {
     puts "read-ports: FAIL: $message"
@@ -15,10 +14,10 @@ proc fail {message} {
 
 # Check the inputs
 set libraries [list \
-    $flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
     $pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
-foreach file [concat [list $database $sdc $flow/platforms/ihp-sg13g2/setRC.tcl] $libraries] {
+foreach file [concat [list $database $sdc flow/layer_rc.tcl] $libraries] {
     if {![file isfile $file]} {
         fail "missing file $file"
     }
@@ -57,7 +56,7 @@ if {$spef ne ""} {
     read_spef $spef
     set parasitics "extracted, $spef"
 } else {
-    source $flow/platforms/ihp-sg13g2/setRC.tcl
+    source flow/layer_rc.tcl
     estimate_parasitics -placement
     set parasitics "estimated from placement (no SPEF given)"
 }

@@ -17,6 +17,24 @@ synth = "build/orfs/results/ihp-sg13g2/monreale_dmc/$variant/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/monreale_dmc/$variant/6_final.odb"
 gds = "build/orfs/results/ihp-sg13g2/monreale_dmc/$variant/6_final.gds"
 
+# Corners
+# The standard-cell Liberty is the kit's own (revision 0.1.4), which the flow reads too;
+# the SRAMs' views come from their [[macro]] entries.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # Timing modes
 [[mode]]
 name = "func"

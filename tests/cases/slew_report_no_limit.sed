@@ -1,0 +1,1 @@
+/default_max_transition/d

@@ -1,0 +1,1 @@
+1,20s/^\*DESIGN "monreale_dmc"/*DESIGN "dmc_lane"/
