@@ -29,6 +29,7 @@ include scripts/lib_revisions.mk
 include scripts/rc_correlation.mk
 include scripts/pin_route.mk
 include scripts/slew_report.mk
+include scripts/pin_lock.mk
 
 .PHONY: help ci signoff-function signoff-early signoff
 
@@ -43,10 +44,11 @@ help:
 # Checks of every landing
 ci: signoff-function bench bench-regfile-fault xcheck xcheck-fault param-check param-check-fault no-tm2-fault \
     place check-floorplan check-floorplan-fault placed-read-ports-fault placed-scan-shift placed-scan-shift-fault \
-    placed-scan-chains placed-abstract views-rails signoff-early
+    placed-scan-chains placed-abstract views-rails views-pins signoff-early
 
 # Read-port and scan checks on the placed database, since CI routes nothing
-.PHONY: placed-read-ports-fault placed-scan-shift placed-scan-shift-fault placed-scan-chains placed-abstract views-rails
+.PHONY: placed-read-ports-fault placed-scan-shift placed-scan-shift-fault placed-scan-chains placed-abstract views-rails \
+  views-pins
 placed-read-ports-fault: place
 	$(MAKE) --no-print-directory read-ports-fault READ_PORTS_DB=$(FLOW_RESULTS)/3_place.odb
 
@@ -70,6 +72,12 @@ placed-abstract: place
 views-rails:
 	$(MAKE) --no-print-directory integrator-rails integrator-rails-fault RAILS_LEF=views/monreale_dmc.lef
 
+# Pin positions of the committed abstract, and chip routes to them
+views-pins:
+	$(MAKE) --no-print-directory pin-lock pin-lock-fault PIN_LOCK_LEF=views/monreale_dmc.lef
+	$(MAKE) --no-print-directory chip-pin-route chip-pin-route-fault PIN_ROUTE_LEF=views/monreale_dmc.lef \
+	  PIN_ROUTE_OUT=build/pinroute/committed
+
 # Sign-off function group on the sources
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -91,6 +99,6 @@ signoff: final views
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-abstract integrator-rails sdc-readback || status=1; \
 	$(MAKE) --no-print-directory path-classes integration-figures lane-cells || status=1; \
-	$(MAKE) --no-print-directory chip-pin-route chip-pin-route-fault || status=1; \
+	$(MAKE) --no-print-directory chip-pin-route chip-pin-route-fault pin-lock pin-lock-fault || status=1; \
 	$(MAKE) --no-print-directory lib-revisions rc-correlation slew-report || status=1; \
 	exit $$status

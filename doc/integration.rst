@@ -84,9 +84,19 @@ Abstract
 18 and 19 TopMetal1 straps of the block's grid. The TopMetal1 obstruction is
 cut back by 1.64 um around every strap, so the chip can drop its vias on
 them, and nothing is drawn on TopMetal2. Metal1 to Metal5 are obstructed
-over the whole block. Every signal pin lies on the die edge, on the layer
-of the layout. ``make check-abstract`` checks this against the routed
-database.
+over the whole block, except that each signal pin is cut out of the
+obstruction of its own layer with that layer's spacing (0.21 um on Metal2 to
+Metal4), so that a router can reach it without a spacing error. Every signal
+pin lies on the die edge, on the layer of the layout. ``make check-abstract``
+checks this against the routed database.
+
+``make chip-pin-route`` places the abstract in a die of 2400 x 2000 um, puts a
+chip pin on the facing die edge for each of the 270 signal pins, and routes
+them with the chip's global and detailed router. It fails on an unrouted
+net, a pin-access message, a pin closer to an obstruction than its layer's
+spacing, or a DRC marker. The router itself does not flag a pin that lies
+under the obstruction of its own layer, which is why the script measures
+that clearance.
 
 ``make integrator-rails`` places the abstract in a die of 2400 x 2000 um,
 runs TopMetal2 rails of 10 um across it as described under Power, and
@@ -97,11 +107,16 @@ drop analysis.
 What the views rest on
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* The standard-cell Liberty is the one installed with the flow, revision
-  0.1.3. The kit's own copy is revision 0.1.4, with which four scan hops
-  into register-file and sequencer flip-flops read up to 16 ps short of
-  hold at fast_1p32V_m40C (``SCD`` pins, worst -0.016 ns). Time the block
-  with revision 0.1.3.
+* The standard-cell Liberty is the kit's own, sg13g2_stdcell revision 0.1.4,
+  for the flow, sign-off and both timing models, and each model's first line
+  names it. Time the block with that revision. Against revision 0.1.3, the
+  copy installed with the flow, the setup, hold and delay tables of every
+  cell that the block uses are the same or within 0.7%. Revision 0.1.4 adds
+  a range to each input pin's capacitance (``SCD`` -13% to +10% at
+  fast_1p32V_m40C, buffer and clock-gate clock inputs up to 15%), which the
+  timer applies early and late. On the layout of release 1.0 that took the
+  worst scan hop from +24 ps to -16 ps at fast_1p32V_m40C (runs/lib_revisions.txt,
+  ``make lib-revisions``).
 * The SRAMs have no -40 C view, so their fast_1p32V_m55C view stands in
   for fast_1p32V_m40C in the fast model, as in sign-off.
 * The 512x64 SRAM Liberty installed with the flow gives the ``max_capacitance``
@@ -244,7 +259,10 @@ Chain   Clock              Length       Ports
 ======  =================  ===========  ==============
 
 Chains 0, 2 and 4 hold 630 flip-flops and chains 1, 3, 5 and 6 hold 631,
-4,594 in all. No chain inverts and none holds a lockup latch. The order of
+4,594 in all. No chain inverts and none holds a lockup latch. Each chain
+takes its clock groups (the flip-flops behind one clock gate, or on a clock
+pin directly) one after another, from the latest clock arrival to the
+earliest, so the order is not the order of placement. The order of
 each chain, from ``scan_in`` to ``scan_out``, is in
 ``monreale_dmc_scan_chains.txt``. It is traced through the scan data pins
 of the layout and matches the stitch.

@@ -261,13 +261,13 @@ gates and the two clock ports split the flip-flops into 72 clock groups, and
 the tree clocks some groups up to 170 ps later than others at
 fast_1p32V_m40C (register-file entries latest). The chains are therefore built
 in two steps. After global placement, each group is kept whole and in
-placement order, and the groups are taken in placement order and cut into
+placement order, and the groups, taken in placement order, are cut into
 chains of 630 or 631. Once the tree is built, the groups of each chain are put
-in order of falling clock arrival, and inside a group the flip-flops go from
-late to early in steps of 20 ps. Each chain then crosses from one group to the
-next once, always from a later clock to an earlier one, which favours hold. No
-lockup element is needed, because shift holds hold at every crossing this way
-and setup has 40 ns.
+in order of falling mean arrival, and inside a group the flip-flops go from
+late to early in steps of 20 ps. A chain then enters each of its groups once,
+and a hop captures later than it launches by at most 20 ps, except where the
+earliest flip-flop of one group meets the latest of the next. No lockup
+element is needed. Hold repair takes the few hops that remain.
 
 Budgets
 -------

@@ -159,7 +159,26 @@ Check                      What it holds                                        
 ``make path-classes``      the worst slack of every class, each class           two empty classes and a wrong
                            matching a path, and sign-off's worst slacks         sign-off figure
 ``make unit-picture``      every unit has placed cells                          sequencer cells renamed
+``make chip-pin-route``    the chip's routers reach every signal pin of the     one pin covered by its layer's
+                           abstract with no marker, and no pin lies within      obstruction
+                           its layer's spacing of an obstruction
+``make pin-lock``          every signal pin of the abstract where release 1.0   ``clk`` moved by one track
+                           put it
+``make lib-revisions``     the two cell Liberty revisions compared for the      a truncated file and a missing
+                           cells of the layout                                  scan flip-flop
+``make rc-correlation``    the flow's wire estimate against sign-off's SPEF,    a SPEF without one net
+                           on the same endpoints, every net annotated
+``make slew-report``       the ten highest slew ratios and longest nets, no     five bad inputs (missing SPEF,
+                           pin over its limit                                   foreign design, dropped net, no
+                                                                                limit, tight limit)
 =========================  ===================================================  ===============================
+
+The scan-order step of the flow (flow/scan_order.tcl) also checks that every
+functional input keeps the source it had before the chains were reordered,
+and stops the flow otherwise. Run with the step's first version on run 15's
+placed database, the comparison finds one moved input, the ``D`` pin of
+``u_lane1/g_subpixel[1].r7_fraction[8]``, the register that sign-off's
+equivalence check named in run 15's layout (runs/08-release-1.1.rst).
 
 Not covered
 -----------

@@ -72,6 +72,9 @@ export PDN_TCL = $(MONREALE_FLOW_DIR)/pdn.tcl
 # The north pins take Metal2 and Metal4 to fit the gap, the side pins Metal3.
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3
+# The signal pins are then moved back to the positions of release 1.0 before global
+# placement, so that the chip's routes to the block stay as they are.
+export PRE_GLOBAL_PLACE_TCL = $(MONREALE_FLOW_DIR)/pins.tcl
 
 # Placement
 # The cells fill about 36% of the room beside the macros, and packing them at 62% keeps

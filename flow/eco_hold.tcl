@@ -72,17 +72,11 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Add delay at the failing endpoints
-proc net_pins { net } {
-  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
-}
-set old_pins [dict create]
 set old_masters [dict create]
-foreach net [$block getNets] {
-  dict set old_pins [$net getName] [net_pins $net]
-}
 foreach inst [$block getInsts] {
   dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
@@ -111,32 +105,28 @@ foreach inst $held {
 check_placement -verbose
 global_connect
 
-# Reroute every net whose pins changed
+# Route the repaired layout again
+# Rerouting only the changed nets leaves the detailed router reading its own off-grid
+# entries into SRAM and port pins (DRT-1010) and pins that it no longer visits
+# (DRT-0206). Every signal wire is therefore routed again along the new guides.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set rerouted 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if { [dict exists $old_pins $name] && [dict get $old_pins $name] == [net_pins $net] } {
-    set changed 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [dict get $old_masters [$inst getName]] != [[$inst getMaster] getName] } {
-        set changed 1
-      }
-    }
-    if { !$changed } {
-      continue
-    }
-  }
-  if { [$net getWire] != "NULL" } {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
-  incr rerouted
 }
 puts "eco_hold: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-check_antennas
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+
+# Repair antennas
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  incr rounds
+}
 
 # Fill and write the repaired layout
 filler_placement $::env(FILL_CELLS)

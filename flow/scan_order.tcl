@@ -128,6 +128,47 @@ proc first_stage { inst } {
   return 0
 }
 
+# Record what drives every functional input
+# Reordering may only move scan inputs and scan port buffers. Each other input pin
+# must see the same source through buffers afterwards.
+proc functional_source { iterm } {
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [lindex [lmap pin [$net getITerms] { expr { [$pin isOutputSignal] ? $pin : [continue] } }] 0]
+    if { $driver == "" } {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    if { ![is_repeater $inst] } {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "open"
+}
+
+proc functional_sources { block } {
+  set sources [dict create]
+  foreach inst [$block getInsts] {
+    if { [is_repeater $inst] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] != "SCD" } {
+        dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" [functional_source $iterm]
+      }
+    }
+  }
+  return $sources
+}
+
+set sources_before [functional_sources $block]
+
 # Trace the chains as stitched
 set chains {}
 set port_count 0
@@ -154,7 +195,17 @@ for { set chain 0 } { $chain < $port_count } { incr chain } {
   if { [$stop getName] != "scan_out\[$chain\]" } {
     scan_fail "Chain $chain ends on [$stop getName]."
   }
-  lappend chains [list $head $flops $entry]
+
+  # Find the pin that takes the chain's last bit
+  # Only the port's own buffer is moved to the new last flip-flop. A repair buffer on
+  # the way may drive functional loads too, and stays where it is.
+  set tail $stop
+  foreach iterm [[$stop getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [is_repeater [$iterm getInst]] } {
+      set tail [[$iterm getInst] findITerm A]
+    }
+  }
+  lappend chains [list $head $flops $tail]
 }
 
 # Measure each group's mean arrival in its chain
@@ -167,7 +218,7 @@ set worst_against 0.0
 set moved 0
 set chain 0
 foreach item $chains {
-  lassign $item head flops tail_entry
+  lassign $item head flops tail
   set groups [dict create]
   set sums [dict create]
   foreach inst $flops {
@@ -235,9 +286,9 @@ foreach item $chains {
     }
     set net [[$inst findITerm Q] getNet]
   }
-  if { [$tail_entry getNet] != $net } {
-    $tail_entry disconnect
-    $tail_entry connect $net
+  if { [$tail getNet] != $net } {
+    $tail disconnect
+    $tail connect $net
   }
   puts [format "scan_order: chain %d, %d groups from %.3f to %.3f ns" $chain [dict size $groups] \
     [lindex [lsort -real -decreasing -index 0 $keyed] 0 0] [lindex [lsort -real -index 0 $keyed] 0 0]]
@@ -269,3 +320,16 @@ puts [format "scan_order: %d scan inputs moved, %d repeaters removed, %.0f mm be
   $moved $removed [expr { [ord::dbu_to_microns $scan_length] / 1000.0 }]]
 puts [format "scan_order: %d of %d hops capture over %.3f ns later than they launch, the latest by %.3f ns" \
   $against $total_hops $scan_order_step $worst_against]
+
+# Check that no functional input changed its source
+set changed 0
+dict for {pin source} [functional_sources $block] {
+  if { [dict get $sources_before $pin] != $source } {
+    puts "scan_order: $pin moved from [dict get $sources_before $pin] to $source"
+    incr changed
+  }
+}
+if { $changed > 0 } {
+  scan_fail "$changed functional inputs changed their source."
+}
+puts "scan_order: [dict size $sources_before] functional inputs keep their sources"

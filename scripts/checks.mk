@@ -217,8 +217,11 @@ path-classes-fault:
 SDC_READBACK_VIEWS ?= $(VIEWS_OUT)
 SDC_READBACK_SIGNOFF_SPEF ?= build/signoff/monreale_dmc/parasitics
 SDC_READBACK_REPORT ?= build/signoff/monreale_dmc/report.json
-SDC_READBACK_TOLERANCE_slow ?= 0.001
-SDC_READBACK_TOLERANCE_fast ?= 0.010
+# The hand-off SDC names one reference register for each clock at both corners, which
+# lay within 10 ps of the mean arrival at each in run 15, while sign-off takes the
+# register nearest the mean at each corner by itself.
+SDC_READBACK_TOLERANCE_slow ?= 0.015
+SDC_READBACK_TOLERANCE_fast ?= 0.015
 SDC_READBACK_OUT ?= $(CHECKS_OUT)/sdc_readback
 
 sdc_readback = READBACK_MODE=$(1) READBACK_CORNER=$(2) READBACK_PARASITICS=$(3) READBACK_SDC=$(4) \
