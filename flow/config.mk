@@ -85,11 +85,13 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(MONREALE_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(MONREALE_FLOW_DIR)/tie_share.tcl
 export POST_DETAIL_PLACE_TCL = $(MONREALE_FLOW_DIR)/global_connect.tcl
-# Extracted wires at the slow corner read slew and load about 15% above the estimates
-# that repair_design works from, so it repairs with 20% to spare. Long single-load nets
-# read more than that, so a second repair splits every net over 500 um.
+# Extracted wires at the slow corner read slew about 15% above the estimates that
+# repair_design works from, so it repairs slew with 20% to spare. Long single-load nets
+# read more than that, so a second repair splits every net over 500 um. The SRAM data
+# outputs, whose 64 fF limit binds, read up to 42% more load routed than at global
+# route (run 17), so load is repaired with 35% to spare.
 export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+export CAP_MARGIN = 35
 export POST_RESIZE_TCL = $(MONREALE_FLOW_DIR)/wire_repair.tcl
 
 # Clock tree
