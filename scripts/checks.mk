@@ -217,16 +217,21 @@ path-classes-fault:
 SDC_READBACK_VIEWS ?= $(VIEWS_OUT)
 SDC_READBACK_SIGNOFF_SPEF ?= build/signoff/monreale_dmc/parasitics
 SDC_READBACK_REPORT ?= build/signoff/monreale_dmc/report.json
-# The hand-off SDC names one reference register for each clock at both corners, which
-# lay within 10 ps of the mean arrival at each in run 15, while sign-off takes the
-# register nearest the mean at each corner by itself.
-SDC_READBACK_TOLERANCE_slow ?= 0.015
-SDC_READBACK_TOLERANCE_fast ?= 0.015
+# The hand-off SDC keeps the slow corner's reference register at the fast corner too,
+# where sign-off takes the register nearest that corner's mean arrival. Port setup at the
+# fast corner then moves by that register's offset, 31 ps in run 18, against more than
+# 3.8 ns of fast-corner setup slack.
+SDC_READBACK_TOLERANCE_slow ?= 0.001
+SDC_READBACK_TOLERANCE_fast ?= 0.010
+SDC_READBACK_SETUP_TOLERANCE_slow ?= 0.001
+SDC_READBACK_SETUP_TOLERANCE_fast ?= 0.050
 SDC_READBACK_OUT ?= $(CHECKS_OUT)/sdc_readback
 
 sdc_readback = READBACK_MODE=$(1) READBACK_CORNER=$(2) READBACK_PARASITICS=$(3) READBACK_SDC=$(4) \
 	READBACK_SPEF=$(5) READBACK_NETLIST=$(SDC_READBACK_VIEWS)/monreale_dmc.v READBACK_REPORT=$(SDC_READBACK_REPORT) \
 	READBACK_TOLERANCE=$$( [ $(2) = slow ] && echo $(SDC_READBACK_TOLERANCE_slow) || echo $(SDC_READBACK_TOLERANCE_fast) ) \
+	READBACK_SETUP_TOLERANCE=$$( [ $(2) = slow ] && echo $(SDC_READBACK_SETUP_TOLERANCE_slow) || \
+	  echo $(SDC_READBACK_SETUP_TOLERANCE_fast) ) \
 	sta -no_init -no_splash -threads 4 -exit scripts/sdc_readback.tcl
 
 sdc-readback:

@@ -8,6 +8,7 @@ set spef $::env(READBACK_SPEF)
 set netlist $::env(READBACK_NETLIST)
 set report $::env(READBACK_REPORT)
 set tolerance $::env(READBACK_TOLERANCE)
+set setup_tolerance $::env(READBACK_SETUP_TOLERANCE)
 set run "$mode $corner, $parasitics parasitics"
 puts "sdc-readback: $run, [file tail $sdc] on [file tail $netlist] and $spef"
 
@@ -163,14 +164,15 @@ foreach {side check} {max setup max output_setup min hold min output_hold} {
     set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   }
   set difference [expr { round(($slack - $signed) * 1e6) / 1e6 }]
-  set verdict [expr { abs($difference) <= $tolerance ? "within" : "beyond" }]
+  set bound [expr { $side == "max" ? $setup_tolerance : $tolerance }]
+  set verdict [expr { abs($difference) <= $bound ? "within" : "beyond" }]
   puts [format "sdc-readback: %-12s %s %+.6f ns, sign-off %+.6f ns, difference %+.6f ns, %s %.3f ns" \
-    $check $corner_name $slack $signed $difference $verdict $tolerance]
+    $check $corner_name $slack $signed $difference $verdict $bound]
   if { $verdict == "beyond" } {
     set result FAIL
   }
 }
 if { $result != "PASS" } {
-  fail "slack differs from sign-off by more than $tolerance ns"
+  fail "slack differs from sign-off by more than its tolerance"
 }
 puts "sdc-readback: $run: PASS"
