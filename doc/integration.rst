@@ -33,6 +33,12 @@ View                              Content                                     Co
 ``monreale_dmc_scan_chains.txt``  scan chain order, traced in the layout      yes
 ================================  ==========================================  ==========
 
+Release 1.1 keeps the outline and every signal pin of release 1.0 at the
+same position, layer and size (flow/pins.tcl, ``make pin-lock``), so routes
+that a chip made to 1.0 still land. Its abstract differs from 1.0's by the
+clearance cut around each signal pin in the obstructions, described below.
+The timing models, the hand-off SDCs and the scan chain order are new.
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -63,18 +69,20 @@ SDC.
 ``make sdc-readback`` reads each hand-off SDC in a fresh session with only
 the hand-off netlist, one SPEF and the cell and SRAM Liberty, at the slow
 and fast corners, once with the views' parasitics and once with sign-off's.
-A warning while the SDC is read fails the check. Every object matched, and
-the worst slacks agree with sign-off within 1 ps at the slow corner. At the
-fast corner, port paths differ by up to 6.6 ps, because sign-off refers
-there to the register nearest the fast corner's mean arrival.
+A warning while the SDC is read fails the check. Every object matched. At
+the slow corner the worst slacks agree with sign-off within 0.1 ps, and hold
+at the fast corner within 4.3 ps. Port setup at the fast corner differs by up
+to 31 ps either way, because sign-off refers there to the register nearest
+the fast corner's mean arrival, and the block has more than 3.8 ns of setup
+slack at that corner. Figures of run 18, in ns, with the views' parasitics:
 
 =====  ============  ===============  ===========  ===========
 Mode   Check         Corner           Hand-off     Sign-off
 =====  ============  ===============  ===========  ===========
-func   setup         slow_1p08V_125C  +1.248772    +1.248772
-func   hold          fast_1p32V_m40C  +0.024095    +0.024095
-shift  setup         slow_1p08V_125C  +26.409167   +26.409166
-shift  hold          fast_1p32V_m40C  +0.024083    +0.024083
+func   setup         slow_1p08V_125C  +1.092750    +1.092748
+func   hold          fast_1p32V_m40C  +0.023277    +0.024073
+shift  setup         slow_1p08V_125C  +26.422614   +26.422612
+shift  hold          fast_1p32V_m40C  +0.023277    +0.024073
 =====  ============  ===============  ===========  ===========
 
 Abstract
@@ -143,7 +151,7 @@ uncertainty on top of 280 ps (setup) and 50 ps (hold).
 Both clock pins are on the north edge. Both clocks must run while either
 reset is asserted. The two trees are built to the same insertion delay, and
 the SRAM clock pins hang on a branch of their own that clocks them about
-1.2 ns earlier than the registers at the slow corner. The insertion delays
+1.1 ns earlier than the registers at the slow corner. The insertion delays
 below are the rising arrivals from each clock pin, without OCV derates, on
 the routed block with sign-off's parasitics (``make integration-figures``,
 runs/integration_figures.txt).
@@ -151,15 +159,15 @@ runs/integration_figures.txt).
 =================  ===============  ==========================  =============
 Corner             Sinks            Insertion delay (ns)        Mean (ns)
 =================  ===============  ==========================  =============
-slow_1p08V_125C    ``clk``          1.973 to 2.553              2.259
-                   ``s_axil_aclk``  2.386 to 2.417              2.397
-                   SRAM ``A_CLK``   0.959 to 1.102              1.032
-typ_1p20V_25C      ``clk``          1.279 to 1.635              1.451
-                   ``s_axil_aclk``  1.519 to 1.541              1.527
-                   SRAM ``A_CLK``   0.622 to 0.712              0.668
-fast_1p32V_m40C    ``clk``          0.884 to 1.129              1.005
-                   ``s_axil_aclk``  1.062 to 1.078              1.068
-                   SRAM ``A_CLK``   0.435 to 0.497              0.467
+slow_1p08V_125C    ``clk``          1.934 to 2.337              2.157
+                   ``s_axil_aclk``  2.119 to 2.157              2.130
+                   SRAM ``A_CLK``   0.991 to 1.086              1.024
+typ_1p20V_25C      ``clk``          1.245 to 1.501              1.390
+                   ``s_axil_aclk``  1.349 to 1.374              1.358
+                   SRAM ``A_CLK``   0.645 to 0.705              0.665
+fast_1p32V_m40C    ``clk``          0.851 to 1.041              0.965
+                   ``s_axil_aclk``  0.940 to 0.960              0.949
+                   SRAM ``A_CLK``   0.453 to 0.496              0.467
 =================  ===============  ==========================  =============
 
 The ``clk`` row counts 4,414 register clock pins, the ``s_axil_aclk`` row
@@ -217,29 +225,29 @@ spacing (TM2.bR): 5 um between two lines where one of them is wider than
 5 um and they run side by side for more than 50 um.
 
 On the bench's ``workload`` run (two pixels every cycle, 212.09 Mpixel/s),
-the block draws 23.7 mW at typ_1p20V_25C. Sign-off computes it from the
+the block draws 23.5 mW at typ_1p20V_25C. Sign-off computes it from the
 toggle counts of that run on the routed netlist, simulated without cell
 delays, so glitch power is left out. Leakage needs no activity and is given
-at every corner (``make integration-figures``).
+at every corner (``make integration-figures``). Figures of run 18.
 
 ==========================  ===========
 Group (typ_1p20V_25C)       Power (mW)
 ==========================  ===========
-clock tree                  11.75
-registers                   7.95
-combinational logic         2.61
-SRAM macros                 1.37
-total                       23.68
+clock tree                  11.49
+registers                   8.04
+combinational logic         2.66
+SRAM macros                 1.36
+total                       23.55
 ==========================  ===========
 
 ====================  ===============  =============  ===============
 Leakage (uW)          slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 ====================  ===============  =============  ===============
-registers             15.0             3.27           7.01
-combinational logic   23.1             5.29           12.0
-clock tree            14.1             2.69           5.10
+registers             14.9             3.27           7.01
+combinational logic   23.2             5.28           11.8
+clock tree            13.9             2.65           5.02
 SRAM macros           15.7             2.38           5.64
-total                 67.8             13.6           29.7
+total                 67.7             13.6           29.4
 ====================  ===============  =============  ===============
 
 Scan

@@ -4,7 +4,7 @@ Monreale-DMC plan
 Monreale-DMC corrects line mura and data-line gain errors for one 960-column
 quarter of a 3840x2160, 60 Hz LCD panel. The timing controller carries four
 copies. The block is hardened flat in IHP SG13G2 as ``monreale_dmc`` on a
-106 MHz core clock, with six SRAM macros and 43,246 placed cells. What
+106 MHz core clock, with six SRAM macros and 42,947 placed cells. What
 is seen at the ports and registers is specified in doc/interface.rst. This
 page gives the structure, the clocking, the floorplan and the budgets behind
 it.
@@ -56,6 +56,9 @@ Unit                 Placed cells  Synthesized
 top level            6,198         181
 total                43,246        37,079
 ===================  ============  ===============
+
+Release 1.1 (run 18) places 42,947 cells. It needs 66 hold buffers against
+run 7's 847, and adds 588 buffers that split nets longer than 500 um.
 
 The top level holds the clock tree, the repair and hold buffers named
 outside the units, ties and the reset synchronizers. Lane 0 breaks down by

@@ -164,3 +164,69 @@ beside this table give the tool's lines and the causes.
      - 43,246
      - 767,279
      - 07-views-and-release.rst
+   * - 13
+     - d271261 (run 7's database)
+     - sign-off timing on cell Liberty 0.1.4, 4 hold misses
+     - +1.210
+     - 0
+     - -0.016
+     - 0
+     - 0
+     - 43,246
+     - 767,279
+     - 08-release-1.1.rst
+   * - 14
+     - d271261
+     - routed on 0.1.4, fitted RC, scan order, sign-off FAIL (2 slew pins)
+     - +0.994
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 42,455
+     - 752,544
+     - 08-release-1.1.rst
+   * - 15
+     - d271261
+     - routed with long-wire repair, sign-off FAIL (equivalence, scan order)
+     - +1.156
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 42,845
+     - 760,635
+     - 08-release-1.1.rst
+   * - 16
+     - d271261
+     - pins locked, stopped in detailed routing
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not run
+     - not run
+     - 08-release-1.1.rst
+   * - 17
+     - d271261
+     - routed, sign-off FAIL (one SRAM output load)
+     - +1.208
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 42,780
+     - 759,914
+     - 08-release-1.1.rst
+   * - 18
+     - d271261
+     - routed, 35% load margin, sign-off without decks PASS, recorded
+     - +1.093
+     - 0
+     - +0.024
+     - 0
+     - not run
+     - 42,947
+     - 762,904
+     - 08-release-1.1.rst
