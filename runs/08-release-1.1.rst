@@ -27,7 +27,7 @@ Run 13 timed run 7's routed database (release 1.0) on revision 0.1.4 with
 
 Setup there was +1.210 ns, against +1.249 ns on revision 0.1.3.
 ``make lib-revisions`` compares the two revisions for the 52 cell masters
-of that layout (runs/lib_revisions.txt). Every setup and hold table on
+of the layout, the same in 1.0 and 1.1 (runs/lib_revisions.txt, on 1.1). Every setup and hold table on
 ``D``, ``SCD`` and ``SCE`` of ``sg13g2_sdfrbpq_1`` and ``_2`` is equal, and so
 are clock-to-output, the clock gate ``sg13g2_slgcp_1``, the buffers
 ``sg13g2_buf_1`` to ``_16`` and the delay cell ``sg13g2_dlygate4sd3_1``. Five
@@ -69,8 +69,11 @@ slow setup               +121.8 / +2.2    -1.0 / +9.0
 At the fast corner 19 of 20 endpoints read hold within 16 ps of sign-off
 with the new values (5% to 95%: -22 to +16 ps). The flow's hold margin is
 therefore 0.03 ns in place of 0.1 ns, and the rest is left to the routed
-repair stage below. On the released layout the same comparison is in
-runs/rc_correlation.txt.
+repair stage below. On the released layout (runs/rc_correlation.txt) the
+estimate reads fast-corner hold 5.6 ps optimistic on average (median
+2.8 ps), but one endpoint in twenty more than 46 ps optimistic, so the fit
+of run 7 carries over less well than its own figures suggest. The routed
+stage found no endpoint under 0.01 ns there.
 
 Scan order
 ----------
@@ -89,10 +92,11 @@ flow/scan_order.tcl (from post_cts.tcl, before timing repair) puts the groups
 of each chain in order of falling mean arrival and, inside a group, the
 flip-flops from late to early in steps of 20 ps. Every hop then captures no
 later than it launches, within 20 ps, except where one group's earliest
-flip-flop meets the next group's latest. In run 17 one hop of 4,586 captures
-more than 20 ps later than it launches, by 26 ps.
+flip-flop meets the next group's latest. In run 18, three hops of 4,586
+capture more than 20 ps later than they launch, by 64 ps at most, at the
+flow's estimate after the tree.
 
-The order costs wire: the hops add up to 367 mm of Manhattan distance,
+The order costs wire: the hops add up to 369 mm of Manhattan distance in run 18,
 against 130 mm in 1.0, and total wire length grew by about 9%. A coarser step
 would give some of it back for more hold buffers; that was not tried.
 
@@ -121,7 +125,9 @@ net from an ``sg13g2_a22oi_1`` in ``u_axil``::
          u_axil/_1871_/Y 2.514 ns (at most 2.507)
 
 The ten highest slew ratios and the ten longest nets of the released layout
-are in runs/slew_report.txt (``make slew-report``).
+are in runs/slew_report.txt (``make slew-report``). The highest ratio is now
+0.806, on a 386 um clock-gate enable net from an ``sg13g2_nor3_1`` in the
+register file, against 0.887 on run 7 with revision 0.1.4.
 
 Pins
 ----
@@ -273,6 +279,31 @@ extra buffers on the SRAM data outputs in run 18 cost the SRAM read paths
 0.12 ns, and the grid read is still the worst class. Hold buffers fell from
 847 to 66 and the hold-critical scan hops gained 55 ps at the fast corner,
 while the long-wire repair added 588 buffers, so the cell count fell by 299.
+
+Release runs
+------------
+
+Run 19 is ``make signoff`` in a clean checkout of commit a7ef5e6, with the
+flow on 6 threads (``NUM_CORES``). It rebuilt every stage; the routed
+database and all six committed views came out byte for byte equal to run
+18's, and the routed hold stage found nothing to repair. It took 3,725 s::
+
+    SIGNOFF PASS monreale_dmc: 31 passed; not applicable: frozen, levels, faults
+
+Every own check of ``make signoff`` passed: read-ports, no-tm2, the scan
+trace and the shift of all eight chains, check-floorplan, check-abstract,
+integrator-rails, sdc-readback (8 of 8), path-classes, integration-figures,
+lane-cells, chip-pin-route and its fault, pin-lock and its fault,
+lib-revisions, rc-correlation and slew-report. Their reports are the files
+under runs/ that this release commits.
+
+Run 20 is ``signoff run signoff/monreale_dmc.toml --release`` on run 19's
+build, started once run 19's views were written, and took 878 s::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS monreale_dmc: 31 passed; not applicable: frozen, levels, faults
+
+Its report gives ``release`` true and nothing left out.
 
 Not checked
 -----------

@@ -230,3 +230,25 @@ beside this table give the tool's lines and the causes.
      - 42,947
      - 762,904
      - 08-release-1.1.rst
+   * - 19
+     - d271261 (commit a7ef5e6)
+     - clean checkout, ``make signoff``, SIGNOFF PASS
+     - +1.093
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 42,947
+     - 762,904
+     - 08-release-1.1.rst
+   * - 20
+     - d271261 (commit a7ef5e6)
+     - ``signoff run --release`` on run 19, SIGNOFF PASS
+     - +1.093
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 42,947
+     - 762,904
+     - 08-release-1.1.rst

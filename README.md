@@ -64,8 +64,8 @@ rebuilt from a clean checkout, and those of 1.0 from run 7 (cell Liberty
 | Edges | pixel in west, out east, AXI4-Lite, clocks, scan north | 136 north, 67 west, 67 east, at 1.0's positions | same |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | sign-off `routing`; `make no-tm2`: no TopMetal2 shape | same |
 | Static IR drop | within 3% per rail | 0.096% (1.15 mV) | 0.087% |
-| Slew | Liberty limits | highest ratio RATIO_SLEW (runs/slew_report.txt) | 0.887 on 0.1.4 |
-| Read ports | report each port's worst slack and the register file's share | READ_PORTS (runs/read_ports.txt) | +2.54 to +3.57 ns, 16.32% |
+| Slew | Liberty limits | highest ratio 0.806, a clock-gate enable net of 386 um (runs/slew_report.txt) | 0.887 on 0.1.4 |
+| Read ports | report each port's worst slack and the register file's share | read +2.93 to +3.43 ns, to the lanes +2.27 to +3.00 ns, 16.77% of cell area (runs/read_ports.txt) | +2.54 to +3.57 ns, 16.32% |
 | Hand-off views | GDS, LEF, netlist, constraints, slow and fast timing models | `make views`; LEF, models, SDCs and scan chains committed in views/ and compared by sign-off | same |
 | Chip routes to pins | | 270 of 270 routed, 0 access failures, 0 markers | pins under their layer's obstruction |
 | DRC, LVS | no marker, clean | 0 markers, LVS clean | same |
@@ -102,6 +102,10 @@ What stays open:
 - The routed hold-repair stage has repaired a layout only in a trial (run 14
   with a 0.06 ns margin). It routes every signal wire again when it acts,
   which took 27 minutes there.
+- The wire estimate was fitted on run 7. On the released layout it reads
+  fast-corner hold 5.6 ps optimistic on average, but one endpoint in twenty
+  more than 46 ps optimistic (runs/rc_correlation.txt); the routed stage
+  is the backstop.
 - The hand-off SDCs keep the slow corner's reference register at the fast
   corner, where port setup then differs from sign-off's by up to 31 ps.
 - Metal density is not checked (the block has no metal fill), and the
