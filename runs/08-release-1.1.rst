@@ -97,7 +97,7 @@ capture more than 20 ps later than they launch, by 64 ps at most, at the
 flow's estimate after the tree.
 
 The order costs wire: the hops add up to 369 mm of Manhattan distance in run 18,
-against 130 mm in 1.0, and total wire length grew by about 9%. A coarser step
+against 130 mm in 1.0, and total wire length grew by about 10%. A coarser step
 would give some of it back for more hold buffers; that was not tried.
 
 Long wires
