@@ -32,6 +32,7 @@ include scripts/slew_report.mk
 include scripts/pin_lock.mk
 include scripts/clock_power.mk
 include scripts/spare_report.mk
+include scripts/mask_diff.mk
 
 .PHONY: help ci signoff-function signoff-early signoff
 
@@ -52,27 +53,27 @@ ci: signoff-function bench bench-regfile-fault xcheck xcheck-fault param-check p
 .PHONY: placed-read-ports-fault placed-scan-shift placed-scan-shift-fault placed-scan-chains placed-abstract views-rails \
   views-pins placed-spares
 placed-spares: place
-	$(MAKE) --no-print-directory spare-report SPARE_ODB=$(FLOW_RESULTS)/3_place.odb SPARE_REPORT=build/checks/spares_placed.txt
-	$(MAKE) --no-print-directory spare-report-fault SPARE_ODB=$(FLOW_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory spare-report SPARE_ODB=$(BASE_RESULTS)/3_place.odb SPARE_REPORT=build/checks/spares_placed.txt
+	$(MAKE) --no-print-directory spare-report-fault SPARE_ODB=$(BASE_RESULTS)/3_place.odb
 
 placed-read-ports-fault: place
-	$(MAKE) --no-print-directory read-ports-fault READ_PORTS_DB=$(FLOW_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory read-ports-fault READ_PORTS_DB=$(BASE_RESULTS)/3_place.odb
 
 placed-scan-shift: place
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BASE_RESULTS)/3_place.odb
 
 placed-scan-shift-fault: place
-	$(MAKE) --no-print-directory scan-shift-fault SCAN_DB=$(FLOW_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory scan-shift-fault SCAN_DB=$(BASE_RESULTS)/3_place.odb
 
 # Scan chain trace on the placed database, whose chains are already stitched
 placed-scan-chains: place
 	mkdir -p build/checks/placed_views/work
-	$(MAKE) --no-print-directory scan-chains scan-chains-fault VIEWS_ODB=$(FLOW_RESULTS)/3_place.odb VIEWS_OUT=build/checks/placed_views
+	$(MAKE) --no-print-directory scan-chains scan-chains-fault VIEWS_ODB=$(BASE_RESULTS)/3_place.odb VIEWS_OUT=build/checks/placed_views
 
 # Committed abstract against the placed database's pins and straps
 placed-abstract: place
 	$(MAKE) --no-print-directory check-abstract check-abstract-fault ABSTRACT_LEF=views/monreale_dmc.lef \
-	  ABSTRACT_DB=$(FLOW_RESULTS)/3_place.odb
+	  ABSTRACT_DB=$(BASE_RESULTS)/3_place.odb
 
 # Chip rails over the committed abstract
 views-rails:
@@ -90,7 +91,7 @@ signoff-function:
 
 # Sign-off's constraint and tap checks on the placed database
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BASE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 # Whole sign-off
 # Every stage is rebuilt to GDS where its inputs changed, and every check runs even
@@ -108,5 +109,11 @@ signoff: final views
 	$(MAKE) --no-print-directory chip-pin-route chip-pin-route-fault pin-lock pin-lock-fault || status=1; \
 	$(MAKE) --no-print-directory lib-revisions rc-correlation slew-report || status=1; \
 	$(MAKE) --no-print-directory clock-power clock-power-fault clock-trace || status=1; \
-	$(MAKE) --no-print-directory spare-report spare-report-fault || status=1; \
+	$(MAKE) --no-print-directory spare-report spare-report-fault spare-chain-fault || status=1; \
+	$(MAKE) --no-print-directory base-digest base-digest-fault mask-diff mask-diff-fault eco-nets eco-nets-fault || status=1; \
 	exit $$status
+
+# Sign-off of release 1.3 on the same base layout
+.PHONY: signoff-1.3
+signoff-1.3: base rev1-sources
+	signoff run signoff/monreale_dmc_1_3.toml --out $(SIGNOFF_OUT)/monreale_dmc_1_3

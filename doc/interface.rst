@@ -143,9 +143,30 @@ Error cases
    * - ``TABLE_TIMEOUT``
      - A table access found no idle cycle of its macro within 1,024 ``clk``
        cycles (see Tables).
+   * - ``SHORT_LINE``
+     - A beat with TLAST high and a beat index below 479 arrives while
+       ``POSITION.LOCKED`` is 1, so the line has fewer than 480 beats. The
+       correction of every beat is unchanged.
 
-Lines from 3072 up pass uncorrected without a status bit. No tables are
-loaded for them, so the row and grid macros stay free for table accesses.
+Lines from 3072 up pass uncorrected and never set ``NOT_READY``. No tables
+are loaded for them, so the row and grid macros stay free for table accesses.
+
+``SHORT_LINE`` judges each TLAST beat by the lock that holds for that beat,
+in these cases:
+
+* A TLAST beat that also carries TUSER is a line of one beat, line 0 of a
+  counted frame, and sets ``SHORT_LINE``, whether or not the block was locked
+  before. If the TUSER is early, ``EARLY_FRAME`` is set too.
+* The TLAST beat of line ``FRAME_LINES`` - 1 is judged like that of any other
+  line.
+* Lines from 3072 up are counted, so a short one sets ``SHORT_LINE``.
+* A beat that sets ``LONG_FRAME`` ends the lock, so it sets no
+  ``SHORT_LINE`` even when it carries TLAST. A short line that ends the frame,
+  followed by a beat without TUSER, sets ``SHORT_LINE`` at its TLAST beat and
+  ``LONG_FRAME`` at the next beat. Neither bit clears the other.
+* A line that an early TUSER cuts off has no TLAST beat and sets no
+  ``SHORT_LINE``.
+* While the block is not locked, TLAST beats set no ``SHORT_LINE``.
 
 Correction function
 -------------------
@@ -305,7 +326,7 @@ inside or outside the page, read as 0, ignore writes and answer OKAY.
 =======  ============  ======  ============  ===========================================
 Offset   Name          Access  Reset         Fields
 =======  ============  ======  ============  ===========================================
-0x0000   ``ID``        RO      see fields    [31:16] 0x444D, [15:8] ``KNOTS``, [7:0] 0x01
+0x0000   ``ID``        RO      see fields    [31:16] 0x444D, [15:8] ``KNOTS``, [7:0] 0x02
 0x0004   ``CTRL``      RW      0x00000000    [0] ``ENABLE``
 0x0008   ``KNOT``      RW      see fields    [9:0] ``GRAY0`` (0), [15:12] ``SHIFT0``,
                                              [19:16] ``SHIFT1``, [23:20] ``SHIFT2``,
@@ -313,9 +334,13 @@ Offset   Name          Access  Reset         Fields
 0x000C   ``FRAME``     RW      0x00000870    [11:0] ``FRAME_LINES`` (2160)
 0x0010   ``STATUS``    RW1C    0x00000000    [0] ``NOT_READY``, [1] ``EARLY_FRAME``,
                                              [2] ``LONG_LINE``, [3] ``LONG_FRAME``,
-                                             [4] ``TABLE_TIMEOUT``
+                                             [4] ``TABLE_TIMEOUT``, [5] ``SHORT_LINE``
 0x0014   ``POSITION``  RO      0x00000000    [11:0] current line, [31] ``LOCKED``
 =======  ============  ======  ============  ===========================================
+
+``ID[7:0]`` gives the revision. This page describes revision 2 (0x02), which
+adds ``SHORT_LINE``. In revision 1 (0x01) ``STATUS[5]`` reads as 0 and
+ignores writes, and everything else is as given here.
 
 ``KNOT`` holds a shift field only for the ``KNOTS`` - 1 intervals. The others
 read as 0 and ignore writes. A shift field written with a value above 9

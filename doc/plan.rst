@@ -708,3 +708,59 @@ of ``make check-floorplan``'s count, as the repair and tree buffers are. With
 them the placed cells and macros fill 56.36% of the core. The 24 clusters
 take 9,580 um2, 1.32% of the standard-cell area of run 28, and raise its
 utilization after repair by 0.36 points, from 59.10% to 59.46%.
+
+Revision 2
+----------
+
+Revision 2 adds ``STATUS[5]`` (``SHORT_LINE``) and moves ``ID[7:0]`` from 0x01
+to 0x02 (doc/interface.rst). It is made in the metal layers of release 1.3,
+whose base layers, outline, pins and clock tree stay as they are. The RTL in
+``rtl/`` is revision 2. Release 1.3's sources are kept as the patch
+``eco/revision2.patch`` (from ``make eco-patch``), which ``make rev1-sources``
+undoes on a copy in ``build/rev1``. The copy must match the digest
+``eco/revision1.sha256``, and the base layout is built from it.
+
+The RTL change is the smallest that the interface allows. ``u_sequencer``
+raises ``ev_short_line`` for a valid TLAST beat whose index is below 479 while
+``locked_now`` holds, and ``u_axil`` keeps the sticky bit beside the other
+five, with the same clear and the same reset. The read data of ``ID`` and
+``STATUS`` change in bits 0, 1 and 5.
+
+The patch is taken from the synthesized revision-2 netlist. Its new register
+``u_axil/u_status.status[5]`` has the cone of ``status[4]`` with its own event,
+and the cones of ``s_axil_rdata[0]``, ``[1]`` and ``[5]`` differ from revision
+1 by one term each. ``eco/revision2.tcl`` builds those terms from spares and
+from nets that release 1.3's netlist already holds, and ``make final`` runs it
+on the routed base (``flow/eco_spares.tcl``):
+
+================================  =========  ================================================
+Function                          Cluster    Spares
+================================  =========  ================================================
+Beat index below 479, locked      10         2 nand2_1, 1 nor2_1, 2 o21ai_1, 1 a21oi_1, 1 or2_1
+``STATUS[5]`` and its clear       15         1 sdfrbpq_1 (``clk``), 1 o21ai_1, 1 a21oi_1
+``STATUS[5]`` read back           15         1 and2_1, 1 or2_1
+``ID[1:0]``                       15         1 or2_1, and one input of ``u_axil/_2079_`` tied low
+================================  =========  ================================================
+
+Cluster 10 lies about 100 um east of the beat counter, and cluster 15 about
+130 um west of the status register. The longest new net, the event from cluster
+10 to cluster 15, runs about 370 um. At the slow corner it loads the or2_1
+with about 65 fF, within the Liberty limits, and the event path has more than
+5 ns of setup slack in a 9.43 ns cycle. The spare flip-flop joins the chain of
+the nearest ``clk`` register on the same clock leaf, ahead of that register,
+so its hop has no skew of its own and the chain grows by one.
+
+No cell is added, removed, resized or moved, and no repair runs. The stage
+routes again only the nets that gained or lost a pin, 41 in all, including the
+tie nets of the used spares. They are routed globally on Metal1 to Metal4, so
+that Metal5, which carries the grid, keeps its masks. The clock nets keep their
+wires, and their spacing rule is taken off for the detailed router and put
+back afterwards, so that the router does not route them again. Antenna
+violations stop the stage, because a diode would be a new cell.
+
+Sign-off holds revision 2 to the base with ``[frozen]`` (``base_layers``,
+``pins``, ``pin_order``, ``outline``, ``clock_tree`` and the layers from Metal5
+up), and ``equiv`` proves the patched netlist against the revision-2
+synthesis. ``make mask-diff`` compares the two GDS files layer by layer.
+Release 1.3 keeps its own sign-off configuration,
+``signoff/monreale_dmc_1_3.toml``, on the same base layout.

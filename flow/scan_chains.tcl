@@ -126,12 +126,52 @@ proc enable_source { net } {
   }
 }
 
+# A spare is in use once one of its outputs drives a load
+proc drives_load { inst } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net == "NULL" } {
+      continue
+    }
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc tie_master { inst pin } {
+  set net [[$inst findITerm $pin] getNet]
+  if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
+    return ""
+  }
+  set master [master_name [[$net getFirstOutput] getInst]]
+  return [expr { [string match sg13g2_tie* $master] ? $master : "" }]
+}
+
 # Collect the scan flip-flops
-# Spare flip-flops stand outside the chains, with their scan pins tied low.
+# Unused spare flip-flops stand outside the chains, with their scan pins tied low. A spare
+# flip-flop in use must be on a chain like any other register.
 set flops {}
 set spares 0
+set used_spares {}
 foreach inst [$block getInsts] {
   if { ![is_scan_flop $inst] } {
+    continue
+  }
+  if { [string match spare_* [inst_name $inst]] && [drives_load $inst] } {
+    foreach pin {SCE SCD} {
+      if { [tie_master $inst $pin] != "" } {
+        fail "spare flip-flop [inst_name $inst] is in use but has $pin on [tie_master $inst $pin], off the chains"
+      }
+    }
+    lappend used_spares $inst
+    lappend flops $inst
     continue
   }
   if { [string match spare_* [inst_name $inst]] } {
@@ -147,7 +187,7 @@ foreach inst [$block getInsts] {
   }
   lappend flops $inst
 }
-puts "scan-chains: [llength $flops] scan flip-flops, $spares spare flip-flops outside the chains"
+puts "scan-chains: [llength $flops] scan flip-flops, [llength $used_spares] of them spares in use, $spares spare flip-flops outside the chains"
 
 # Check the scan enables
 set enable_nets {}
@@ -207,6 +247,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       fail "chain $chain reaches [inst_name $object] a second time"
     }
     dict set seen $object $chain
+    if { $object in $used_spares } {
+      puts "scan-chains: spare flip-flop [inst_name $object] in use at chain $chain position [llength $members]"
+    }
     lappend members [list $object [expr { $inversions % 2 }]]
     set net [[$object findITerm Q] getNet]
     if { $net == "NULL" } {

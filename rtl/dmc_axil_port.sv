@@ -44,6 +44,7 @@ module dmc_axil_port #(
   input  logic                     ev_early_frame,
   input  logic                     ev_long_line,
   input  logic                     ev_long_frame,
+  input  logic                     ev_short_line,
   input  logic [11:0]              position_line,
   input  logic                     position_locked,
 
@@ -75,9 +76,9 @@ module dmc_axil_port #(
   logic        done_resp;
   logic [31:0] done_rdata;
   logic        clear_tag;
-  logic [4:0]  clear_bits;
+  logic [5:0]  clear_bits;
   logic        clear_seen_tag;
-  logic [4:0]  status;
+  logic [5:0]  status;
   logic        table_timeout;
 
   // Register domain
@@ -165,6 +166,7 @@ module dmc_axil_port #(
     .ev_early_frame (ev_early_frame),
     .ev_long_line   (ev_long_line),
     .ev_long_frame  (ev_long_frame),
+    .ev_short_line  (ev_short_line),
     .table_timeout  (table_timeout),
     .status         (status)
   );

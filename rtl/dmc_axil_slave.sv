@@ -46,9 +46,9 @@ module dmc_axil_slave #(
 
   // Status clear and readback
   output logic                     clear_tag,
-  output logic [4:0]               clear_bits,
+  output logic [5:0]               clear_bits,
   input  logic                     clear_seen_tag,
-  input  logic [4:0]               status,
+  input  logic [5:0]               status,
   input  logic [11:0]              position_line,
   input  logic                     position_locked
 );
@@ -272,7 +272,7 @@ module dmc_axil_slave #(
     end
   end
 
-  assign clear_bits = wdata_q[4:0] & {5{wstrb_q[0]}};
+  assign clear_bits = wdata_q[5:0] & {6{wstrb_q[0]}};
   assign clear_done = clear_seen_tag == clear_tag;
 
   // Write the control registers by byte
@@ -336,11 +336,11 @@ module dmc_axil_slave #(
     register_rdata = 32'd0;
     if (register_hit) begin
       case (register_index)
-        3'd0:    register_rdata = {16'h444D, 8'(KNOTS), 8'h01};
+        3'd0:    register_rdata = {16'h444D, 8'(KNOTS), 8'h02};
         3'd1:    register_rdata = {31'd0, ctrl_enable};
         3'd2:    register_rdata = knot_word;
         3'd3:    register_rdata = {20'd0, frame_lines};
-        3'd4:    register_rdata = {27'd0, status};
+        3'd4:    register_rdata = {26'd0, status};
         3'd5:    register_rdata = {position_locked, 19'd0, position_line};
         default: register_rdata = 32'd0;
       endcase

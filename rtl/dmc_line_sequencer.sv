@@ -54,6 +54,7 @@ module dmc_line_sequencer #(
   output logic                     ev_early_frame,
   output logic                     ev_long_line,
   output logic                     ev_long_frame,
+  output logic                     ev_short_line,
   output logic [11:0]              position_line,
   output logic                     position_locked
 );
@@ -227,6 +228,8 @@ module dmc_line_sequencer #(
   assign ev_early_frame  = early_frame;
   assign ev_long_line    = r1_valid && !line_start && beat_count == LINE_BEATS - 9'd1;
   assign ev_long_frame   = long_frame;
+  // A beat that does not start its line has index beat_count + 1
+  assign ev_short_line   = r1_valid && r1_last && locked_now && (line_start || beat_count < LINE_BEATS - 9'd2);
   assign position_line   = line_number;
   assign position_locked = locked;
 

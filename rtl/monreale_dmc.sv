@@ -111,6 +111,7 @@ module monreale_dmc #(
   logic          ev_early_frame;
   logic          ev_long_line;
   logic          ev_long_frame;
+  logic          ev_short_line;
   logic [11:0]   position_line;
   logic          position_locked;
 
@@ -270,6 +271,7 @@ module monreale_dmc #(
     .ev_early_frame   (ev_early_frame),
     .ev_long_line     (ev_long_line),
     .ev_long_frame    (ev_long_frame),
+    .ev_short_line    (ev_short_line),
     .position_line    (position_line),
     .position_locked  (position_locked)
   );
@@ -308,6 +310,7 @@ module monreale_dmc #(
     .ev_early_frame   (ev_early_frame),
     .ev_long_line     (ev_long_line),
     .ev_long_frame    (ev_long_frame),
+    .ev_short_line    (ev_short_line),
     .position_line    (position_line),
     .position_locked  (position_locked),
     .snoop_row_valid  (snoop_row_valid),

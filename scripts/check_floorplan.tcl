@@ -109,11 +109,34 @@ proc signal_pins {master direction} {
     }
     return $names
 }
+
+# A spare gate or flip-flop is in use once one of its outputs drives a load
+proc drives_load {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+            continue
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                return 1
+            }
+        }
+        foreach load [$net getITerms] {
+            if {[$load getIoType] eq "INPUT"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set macros {}
 set logic_area 0.0
 set added_cells 0
 set spare_cells 0
 set spare_area 0.0
+set used_spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -124,8 +147,13 @@ foreach inst [$block getInsts] {
         continue
     }
     # Spare cells are added after global placement, on top of the functional netlist
+    # Spares that an ECO has put to use stay out of the count too, because a metal-only
+    # change adds no cell area to the floorplan.
     if {[string match spare_* [$inst getName]]} {
         incr spare_cells
+        if {![string match sg13g2_tie* [$master getName]]} {
+            incr used_spares [drives_load $inst]
+        }
         set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
         continue
     }
@@ -147,8 +175,8 @@ check utilization {
     set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
     set utilization [expr {100.0 * ($logic_area + $macro_area) / $core_area}]
     result utilization [expr {abs($utilization - 56.0) <= 0.3}] \
-        [format "%.2f%% (target 56.0 +/- 0.3), cells %.0f um2, macros %.0f um2, core %.0f um2, %d added buffers and %d spare cells (%.0f um2) left out" \
-            $utilization $logic_area $macro_area $core_area $added_cells $spare_cells $spare_area]
+        [format "%.2f%% (target 56.0 +/- 0.3), cells %.0f um2, macros %.0f um2, core %.0f um2, %d added buffers and %d spare cells (%.0f um2, %d in use) left out" \
+            $utilization $logic_area $macro_area $core_area $added_cells $spare_cells $spare_area $used_spares]
 }
 
 # Find the six macros by their wrapper instance
@@ -419,6 +447,7 @@ proc pin_names {master} {
 }
 set registers {}
 set spare_registers 0
+set used_spare_registers 0
 set buffer_input {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -427,10 +456,13 @@ foreach inst [$block getInsts] {
     }
     set pins [pin_names $master]
     if {("CLK" in $pins || "GATE" in $pins || "GATE_N" in $pins) && ("Q" in $pins || "Q_N" in $pins) && "GCLK" ni $pins} {
-        # Spare flip-flops stand outside the chains
-        if {[string match spare_* [$inst getName]]} {
+        # Unused spare flip-flops stand outside the chains, and a spare in use is a register
+        if {[string match spare_* [$inst getName]] && ![drives_load $inst]} {
             incr spare_registers
             continue
+        }
+        if {[string match spare_* [$inst getName]]} {
+            incr used_spare_registers
         }
         lappend registers $inst
         continue
@@ -621,9 +653,9 @@ check scan_coverage {
         }
     }
     result scan_coverage [expr {[llength $registers] > 0 && [llength $plain] == 0 && [llength $unchained] == 0}] \
-        [format "%d registers, %d without scan, %d on no chain, %d synchronizer first stages, %d spare flip-flops left out%s" \
-            [llength $registers] [llength $plain] [llength $unchained] [llength $first_stages] $spare_registers \
-            [expr {[llength $plain] ? " ([lrange $plain 0 2])" : ""}]]
+        [format "%d registers, %d without scan, %d on no chain, %d synchronizer first stages, %d spare flip-flops in use, %d unused left out%s" \
+            [llength $registers] [llength $plain] [llength $unchained] [llength $first_stages] $used_spare_registers \
+            $spare_registers [expr {[llength $plain] ? " ([lrange $plain 0 2])" : [llength $unchained] ? " (first [lindex $unchained 0])" : ""}]]
 }
 
 # Check the routing layers

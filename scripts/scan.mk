@@ -1,7 +1,7 @@
 # Scan shift simulation
 
 PDK_ROOT ?= /opt/pdk
-SCAN_DB ?= build/orfs/results/ihp-sg13g2/monreale_dmc/base/6_final.odb
+SCAN_DB ?= $(FLOW_RESULTS)/6_final.odb
 SCAN_OUT ?= build/scan
 SCAN_FAULT_OUT = $(SCAN_OUT)/fault
 

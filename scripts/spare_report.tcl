@@ -29,10 +29,55 @@ proc center {inst} {
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+proc pin_center {object} {
+    set box [$object getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A spare is in use once one of its outputs drives a load
+proc drives_load {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc tie_master {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    return [expr {[string match sg13g2_tie* $master] ? $master : ""}]
+}
+
+proc plain_name {object} {
+    return [string map {\\ {}} [$object getName]]
+}
+
 # Collect the spares by cluster and kind
+# An unused spare has every input tied and its outputs open. A used spare is judged as a
+# functional cell, and its tied inputs are listed rather than failed, because a patch may
+# tie an input on purpose. RESET_B tied high is not listed, since every register has it.
 set clusters [dict create]
 set kinds [dict create]
 set areas [dict create]
+set logic_spares [dict create]
+set used_spares [dict create]
+set used {}
+set tied_inputs [dict create]
+set tie_loads {}
 set problems {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -46,13 +91,22 @@ foreach inst [$block getInsts] {
     dict incr kinds $kind
     dict set areas $kind [expr {[dict exists $areas $kind] ? [dict get $areas $kind] + $area : $area}]
     set flop [expr {[$master findMTerm CLK] ne "NULL"}]
+    set tie [string match sg13g2_tie* [$master getName]]
+    set in_use [expr {!$tie && [drives_load $inst]}]
+    if {!$tie} {
+        dict incr logic_spares "$cluster $kind"
+        dict incr used_spares "$cluster $kind" $in_use
+    }
+    if {$in_use} {
+        lappend used $inst
+    }
     if {![$inst isPlaced]} {
         lappend problems "$name is not placed"
     }
-    if {$flop && [$inst isDoNotTouch]} {
+    if {!$in_use && $flop && [$inst isDoNotTouch]} {
         lappend problems "$name is a flip-flop with dont_touch"
     }
-    if {!$flop && ![$inst isDoNotTouch]} {
+    if {!$in_use && !$flop && ![$inst isDoNotTouch]} {
         lappend problems "$name has no dont_touch"
     }
     foreach iterm [$inst getITerms] {
@@ -65,7 +119,14 @@ foreach inst [$block getInsts] {
         }
         set pin [[$iterm getMTerm] getName]
         if {[$iterm isOutputSignal]} {
-            if {[string match sg13g2_tie* [$master getName]]} {
+            if {$tie && $net ne "NULL"} {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![string match spare_* [[$load getInst] getName]]} {
+                        lappend tie_loads "$name [plain_name [$load getInst]]/[[$load getMTerm] getName]"
+                    }
+                }
+            }
+            if {$tie || $in_use} {
                 continue
             }
             if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
@@ -83,9 +144,23 @@ foreach inst [$block getInsts] {
             }
             continue
         }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-            lappend problems "$name/$pin is not tied"
+        set tie_cell [tie_master $net]
+        if {!$in_use} {
+            if {$tie_cell eq ""} {
+                lappend problems "$name/$pin is not tied"
+            }
+            continue
+        }
+        if {$tie_cell eq ""} {
+            if {[$net getFirstOutput] eq "NULL" && [llength [$net getBTerms]] == 0} {
+                lappend problems "$name/$pin is in use but undriven"
+            }
+            continue
+        }
+        if {$flop && $pin in {SCD SCE}} {
+            lappend problems "$name is in use but has $pin on $tie_cell, off the scan chains"
+        } elseif {!($flop && $pin eq "RESET_B" && $tie_cell eq "sg13g2_tiehi")} {
+            dict lappend tied_inputs $name "$pin on [string map {sg13g2_ ""} $tie_cell]"
         }
     }
 }
@@ -94,6 +169,52 @@ if {[dict size $clusters] == 0} {
 }
 if {[llength $problems] > 0} {
     fail "[llength $problems] connection faults, [join [lrange $problems 0 4] {; }]"
+}
+set used_count [tcl::mathop::+ {*}[dict values $used_spares]]
+set logic_count [tcl::mathop::+ {*}[dict values $logic_spares]]
+puts "spare-report: $used_count of $logic_count spare gates and flip-flops in use, [dict size $tied_inputs] of them with tied inputs"
+
+# Measure the wires of the used spares
+# Each net on a used spare's pin is measured from that pin to its farthest other pin.
+set wires {}
+foreach inst $used {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lassign [pin_center $iterm] x y
+        set farthest -1.0
+        set far_pin ""
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} {
+                continue
+            }
+            lassign [pin_center $other] other_x other_y
+            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$distance > $farthest} {
+                set farthest $distance
+                set far_pin "[plain_name [$other getInst]]/[[$other getMTerm] getName]"
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [pin_center $bterm] other_x other_y
+            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$distance > $farthest} {
+                set farthest $distance
+                set far_pin "port [$bterm getName]"
+            }
+        }
+        if {$farthest < 0} {
+            fail "[$inst getName]/[[$iterm getMTerm] getName] is alone on net [plain_name $net]"
+        }
+        lappend wires [list $farthest "[$inst getName]/[[$iterm getMTerm] getName]" [plain_name $net] $far_pin]
+    }
+}
+set wires [lsort -real -decreasing -index 0 $wires]
+if {[llength $wires]} {
+    lassign [lindex $wires 0] longest longest_pin longest_net longest_far
+    puts [format "spare-report: longest wire to a spare %.0f um, %s on %s to %s" $longest $longest_pin $longest_net $longest_far]
 }
 
 # Measure each flip-flop's distance to the nearest cluster
@@ -163,6 +284,48 @@ foreach unit [lsort [dict keys $unit_worst]] {
 foreach cluster [lsort [dict keys $centers]] {
     lassign [dict get $centers $cluster] x y
     puts $report [format "cluster %s at (%.0f, %.0f) um, %d cells" $cluster $x $y [llength [dict get $clusters $cluster]]]
+}
+puts $report [format "used spare gates and flip-flops %d of %d, %d left" $used_count $logic_count [expr {$logic_count - $used_count}]]
+set used_clusters {}
+dict for {key taken} $used_spares {
+    if {$taken > 0} {
+        lappend used_clusters [lindex $key 0]
+    }
+}
+foreach key [lsort [dict keys $logic_spares]] {
+    lassign $key cluster kind
+    if {$cluster ni $used_clusters} {
+        continue
+    }
+    set total [dict get $logic_spares $key]
+    set taken [dict get $used_spares $key]
+    puts $report [format "used cluster %s %-12s %2d of %2d, %2d left" $cluster $kind $taken $total [expr {$total - $taken}]]
+}
+foreach name [lsort [lmap inst $used {$inst getName}]] {
+    set inst [$block findInst $name]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+            lappend pins "[[$iterm getMTerm] getName] [plain_name [$iterm getNet]]"
+        }
+    }
+    puts $report "used cell $name [string map {sg13g2_ ""} [[$inst getMaster] getName]]: [join [lsort $pins] {, }]"
+}
+if {[llength $used]} {
+    puts $report "used cells with tied inputs [dict size $tied_inputs]"
+}
+dict for {name pins} $tied_inputs {
+    puts $report "used tied $name [join $pins {, }]"
+}
+foreach entry $tie_loads {
+    puts $report "used tie [lindex $entry 0] drives [lindex $entry 1]"
+}
+foreach wire $wires {
+    lassign $wire distance pin net far_pin
+    puts $report [format "wire %-26s %7.1f um on %s to %s" $pin $distance $net $far_pin]
+}
+if {[llength $wires]} {
+    puts $report [format "wire longest %.1f um, %s on %s to %s" $longest $longest_pin $longest_net $longest_far]
 }
 close $report
 puts "spare-report: wrote $report_file"

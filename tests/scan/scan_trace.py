@@ -102,9 +102,27 @@ class Netlist:
                 for net in names:
                     self.drivers.setdefault(net, []).append(("port", net))
 
+        # Collect the nets that drive a load
+        # A macro has no cell model, so each of its pins counts as a load.
+        self.loaded = set(self.assigns.values())
+        for name, (master, pins) in self.instances.items():
+            cell = self.cells.get(master)
+            for pin, net in pins.items():
+                if cell is None or cell["pins"].get(pin) != "output":
+                    self.loaded.add(net)
+        for port, (kind, bits) in self.ports.items():
+            if kind == "output":
+                names = [port] if bits == 1 else ["%s[%d]" % (port, bit) for bit in range(bits)]
+                self.loaded.update(names)
+
     def is_scan_flop(self, master):
         pins = self.cells.get(master, {}).get("pins", {})
         return "SCD" in pins and "SCE" in pins and "CLK" in pins
+
+    def drives_load(self, name):
+        master, pins = self.instances[name]
+        cell_pins = self.cells.get(master, {}).get("pins", {})
+        return any(cell_pins.get(pin) == "output" and net in self.loaded for pin, net in pins.items())
 
     def driver(self, net):
         seen = set()
@@ -202,14 +220,24 @@ def main():
         if error:
             problems.append("chain %d %s" % (chain, error))
 
-    # Check that every spare flip-flop has its scan pins tied low
-    spares = {name for name, (master, _) in netlist.instances.items()
-              if netlist.is_scan_flop(master) and name.startswith("spare_")}
+    # Check the scan pins of the spare flip-flops
+    # An unused spare has them tied low. A spare that drives a load is in use and must be
+    # on a chain like any other register.
+    spare_flops = {name for name, (master, _) in netlist.instances.items()
+                   if netlist.is_scan_flop(master) and name.startswith("spare_")}
+    used_spares = {name for name in spare_flops if netlist.drives_load(name)}
+    spares = spare_flops - used_spares
     for name in sorted(spares):
         for pin in ("SCE", "SCD"):
             (kind, root, _), _ = netlist.source(netlist.instances[name][1].get(pin, ""))
             if kind != "cell" or not netlist.instances[root][0].startswith("sg13g2_tielo"):
                 problems.append("spare flip-flop %s has %s on %s, not on a tie-low cell" % (name, pin, root))
+    for name in sorted(used_spares):
+        for pin in ("SCE", "SCD"):
+            (kind, root, _), _ = netlist.source(netlist.instances[name][1].get(pin, ""))
+            if kind == "cell" and netlist.instances[root][0].startswith("sg13g2_tie"):
+                problems.append("spare flip-flop %s is in use but has %s on the tie cell %s, off the chains" % (
+                    name, pin, root))
 
     # Check that every other scan flip-flop sits on exactly one chain
     scan_flops = {name for name, (master, _) in netlist.instances.items()
@@ -229,6 +257,9 @@ def main():
                    and "CLK" in netlist.cells[master]["pins"] and "GCLK" not in netlist.cells[master]["pins"])
     if plain:
         problems.append("%d flip-flops have no scan input, first %s" % (len(plain), plain[0]))
+    for name in sorted(used_spares):
+        if name in placed:
+            print("scan-trace: spare flip-flop %s in use on chain %d" % (name, placed[name][0]))
 
     # Check each chain's clock and every scan enable
     for chain, (flops, _, _) in enumerate(chains):
@@ -259,8 +290,8 @@ def main():
             print("scan-trace: " + line)
             report.write(line + "\n")
             plusargs.write("+length%d=%d +invert%d=%d\n" % (chain, len(flops), chain, inverted))
-        line = "%d scan flip-flops, %d on chains, %d spare flip-flops outside them" % (
-            len(scan_flops), sum(len(flops) for flops, _, _ in chains), len(spares))
+        line = "%d scan flip-flops, %d of them spares in use, %d on chains, %d spare flip-flops outside them" % (
+            len(scan_flops), len(used_spares), sum(len(flops) for flops, _, _ in chains), len(spares))
         print("scan-trace: " + line)
         report.write(line + "\n")
         for problem in problems:

@@ -1,0 +1,42 @@
+# Mask comparison
+
+MASK_VARIANTS = $(FLOW_WORK)/results/ihp-sg13g2/monreale_dmc
+MASK_BASE_GDS ?= $(MASK_VARIANTS)/base/6_final.gds
+MASK_REVISED_GDS ?= $(MASK_VARIANTS)/rev2/6_final.gds
+MASK_REPORT ?= runs/mask_diff.txt
+MASK_TOP ?= monreale_dmc
+MASK_FAULT_GDS ?= $(MASK_VARIANTS)/eco_demo/6_final.gds
+MASK_FAULT_OUT ?= build/mask_diff/fault
+
+MASK_DIFF_RUN = $(or $(PYTHON_EXE),python3) scripts/mask_diff.py
+
+.PHONY: mask-diff mask-diff-fault
+
+# Compare the revised GDS with the base layer by layer and fail on any front-end change
+mask-diff:
+	$(MASK_DIFF_RUN) $(MASK_BASE_GDS) $(MASK_REVISED_GDS) $(MASK_TOP) $(MASK_REPORT)
+
+# Run the comparison on bad inputs, each of which it must reject
+# The routed repair in eco_demo added buffers, so its base layers differ from the base.
+mask-diff-fault:
+	@rm -rf $(MASK_FAULT_OUT)
+	@mkdir -p $(MASK_FAULT_OUT)
+	@status=0; \
+	run_case() { \
+	    name=$$1; expected=$$2; revised=$$3; top=$$4; \
+	    echo "mask-diff-fault: case $$name"; \
+	    if $(MASK_DIFF_RUN) $(MASK_BASE_GDS) $$revised $$top $(MASK_FAULT_OUT)/$$name.txt \
+	        > $(MASK_FAULT_OUT)/$$name.log 2>&1; then \
+	        echo "mask-diff-fault: the comparison passed case $$name"; status=1; \
+	    elif grep -q "^mask-diff: FAIL: .*$$expected" $(MASK_FAULT_OUT)/$$name.log; then \
+	        grep -m 1 "^mask-diff: FAIL: .*$$expected" $(MASK_FAULT_OUT)/$$name.log; \
+	    else \
+	        echo "mask-diff-fault: case $$name failed for another reason (log $(MASK_FAULT_OUT)/$$name.log)"; \
+	        tail -n 3 $(MASK_FAULT_OUT)/$$name.log; status=1; \
+	    fi; \
+	}; \
+	run_case eco_demo "front-end layers changed: Activ.drawing 1/0" $(MASK_FAULT_GDS) $(MASK_TOP); \
+	run_case missing_gds "missing file" $(MASK_FAULT_OUT)/missing.gds $(MASK_TOP); \
+	run_case missing_top "no cell" $(MASK_BASE_GDS) $(MASK_TOP)_absent; \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
+	echo "mask-diff-fault: every bad input was rejected"
