@@ -111,6 +111,7 @@ signoff: final views
 	$(MAKE) --no-print-directory clock-power clock-power-fault clock-trace || status=1; \
 	$(MAKE) --no-print-directory spare-report spare-report-fault spare-chain-fault || status=1; \
 	$(MAKE) --no-print-directory base-digest base-digest-fault mask-diff mask-diff-fault eco-nets eco-nets-fault || status=1; \
+	$(MAKE) --no-print-directory bench-rev2-mutants || status=1; \
 	exit $$status
 
 # Sign-off of release 1.3 on the same base layout

@@ -28,7 +28,7 @@
   "more_resets": [{"port": "s_axil_aresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "monreale_dmc_tb",
-    "files": ["model/dmc_model_pkg.sv", "tb/dmc_regfile_check_pkg.sv", "tb/monreale_dmc_tb.sv"],
+    "files": ["model/dmc_model_pkg.sv", "tb/dmc_regfile_check_pkg.sv", "tb/dmc_status_check_pkg.sv", "tb/monreale_dmc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 4,
@@ -43,7 +43,8 @@
       "+test=errors +seed=7",
       "+test=registers +seed=8",
       "+test=unlocked +seed=9",
-      "+test=grid_collision +seed=10"
+      "+test=grid_collision +seed=10",
+      "+test=short_line +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -8,7 +8,9 @@ covers it. Bench runs are the ``+test=`` runs of tb/monreale_dmc_tb.sv, and
 ``make`` targets are those of the top-level Makefile. Rows DR-15 to DR-19
 come from the review of the spare cells of release 1.3, which checked each
 of the five changes that the spares are sized for against the clusters as
-placed.
+placed. Rows DR-20 to DR-25 come from the review of revision 2, which read
+the interface change and the patch plan and worked the patch's functions
+against the RTL for every input value.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +213,54 @@ placed.
      - ``make spare-report`` writes runs/spares.txt in ``make signoff``, and
        the plan names the upsized flip-flops.
      - ``make spare-report``, ``make spare-report-fault``
+   * - DR-20
+     - The patch routed again three nets whose base wires run on Metal5
+       (``u_sequencer/net10308``, ``beat_count[2]`` and ``next_line[9]``),
+       so Metal5, which ``[frozen]`` named, would change.
+     - high
+     - The lock term is taken from the lock register's D input instead of
+       ``net10308``, and the spare flip-flop joins the chain ahead of a
+       member whose scan nets stay below Metal5. ``beat_count[2]`` is the
+       only source of bit 2 and is routed again, so Metal5 is left out of
+       ``[frozen]`` layers, and the stage lists every touched net that loses
+       wiring above Metal4.
+     - ``make mask-diff``, ``make eco-nets``, sign-off ``frozen``
+   * - DR-21
+     - The table row set ``SHORT_LINE`` "while ``POSITION.LOCKED`` is 1",
+       which is the lock before the beat. A TUSER and TLAST beat after a core
+       reset reads LOCKED 0, and a one-beat line after the last line reads
+       LOCKED 1, so a checker written from the row alone expects the wrong
+       bit in both cases.
+     - medium
+     - The row defines a counted line once: the beat carries TUSER, or
+       LOCKED is 1 before it and the beat sets no ``LONG_FRAME``.
+     - ``short_line`` (one-beat TUSER and TLAST beats unlocked and locked, a
+       one-beat line after the last line)
+   * - DR-22
+     - The plan said that the clock nets lose their spacing rule for the
+       router, while the stage then under review held every other net as
+       special wiring.
+     - low
+     - The plan describes the stage as it runs: copied wires, the spacing
+       rule off in the router only, moved wires listed.
+     - the stage log of run 34 against doc/plan.rst
+   * - DR-23
+     - The interface named no dependence of ``SHORT_LINE`` on
+       ``CTRL.ENABLE``, ``NOT_READY`` or the line number, while the
+       ``NOT_READY`` row names its exceptions, which invites the same reading.
+     - low
+     - The interface says that ``SHORT_LINE`` depends on none of them.
+     - ``short_line`` (lines 3072 and 3073 with ``CTRL.ENABLE`` 0)
+   * - DR-24
+     - "In revision 1 everything else is as given here" could be read to
+       include the ``SHORT_LINE`` row.
+     - low
+     - Revision 1 is said never to set ``STATUS[5]``.
+     - the ID read in every run
+   * - DR-25
+     - The clear window did not say when an event happens, at the beat's
+       acceptance or when the bit is set two cycles later.
+     - low
+     - An event happens in the cycle in which its beat is accepted.
+     - ``short_line`` (a clear swept across a two-beat line), the status
+       checker of ``make bench``

@@ -144,15 +144,17 @@ Error cases
      - A table access found no idle cycle of its macro within 1,024 ``clk``
        cycles (see Tables).
    * - ``SHORT_LINE``
-     - A beat with TLAST high and a beat index below 479 arrives while
-       ``POSITION.LOCKED`` is 1, so the line has fewer than 480 beats. The
-       correction of every beat is unchanged.
+     - A beat with TLAST high and a beat index below 479 arrives in a
+       counted line, so the line has fewer than 480 beats. A beat is in a
+       counted line when it carries TUSER, or when ``POSITION.LOCKED`` is 1
+       before it and the beat sets no ``LONG_FRAME``. The correction of every
+       beat is unchanged.
 
 Lines from 3072 up pass uncorrected and never set ``NOT_READY``. No tables
 are loaded for them, so the row and grid macros stay free for table accesses.
 
-``SHORT_LINE`` judges each TLAST beat by the lock that holds for that beat,
-in these cases:
+``SHORT_LINE`` does not depend on ``CTRL.ENABLE``, on ``NOT_READY`` or on
+the line number. The cases below follow from the rule:
 
 * A TLAST beat that also carries TUSER is a line of one beat, line 0 of a
   counted frame, and sets ``SHORT_LINE``, whether or not the block was locked
@@ -339,8 +341,8 @@ Offset   Name          Access  Reset         Fields
 =======  ============  ======  ============  ===========================================
 
 ``ID[7:0]`` gives the revision. This page describes revision 2 (0x02), which
-adds ``SHORT_LINE``. In revision 1 (0x01) ``STATUS[5]`` reads as 0 and
-ignores writes, and everything else is as given here.
+adds ``SHORT_LINE``. In revision 1 (0x01) ``STATUS[5]`` is never set, reads
+as 0 and ignores writes, and everything else is as given here.
 
 ``KNOT`` holds a shift field only for the ``KNOTS`` - 1 intervals. The others
 read as 0 and ignore writes. A shift field written with a value above 9
@@ -352,8 +354,10 @@ whose ``s_axil_bvalid`` rises before the TUSER beat is accepted applies to
 that frame. A write whose address handshake comes after it applies from the
 next frame.
 
-``STATUS`` bits are set by the core and cleared by writing 1. A write clears
-the events that happened before its address handshake. An event after
+``STATUS`` bits are set by the core and cleared by writing 1. An event
+happens in the cycle in which its beat is accepted, or for ``TABLE_TIMEOUT``
+when the wait ends. A write clears the events that happened before its address
+handshake. An event after
 ``s_axil_bvalid`` rises is never lost. An event and a clear in between may
 leave the bit either way. ``POSITION`` gives the line number of the last
 accepted beat, and ``LOCKED`` is 1 while lines are counted, that is from a

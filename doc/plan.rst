@@ -736,31 +736,40 @@ on the routed base (``flow/eco_spares.tcl``):
 ================================  =========  ================================================
 Function                          Cluster    Spares
 ================================  =========  ================================================
-Beat index below 479, locked      10         2 nand2_1, 1 nor2_1, 2 o21ai_1, 1 a21oi_1, 1 or2_1
+Beat index below 479, locked      10         2 nand2_1, 1 nor2_1, 2 o21ai_1, 1 and2_1
 ``STATUS[5]`` and its clear       15         1 sdfrbpq_1 (``clk``), 1 o21ai_1, 1 a21oi_1
 ``STATUS[5]`` read back           15         1 and2_1, 1 or2_1
 ``ID[1:0]``                       15         1 or2_1, and one input of ``u_axil/_2079_`` tied low
 ================================  =========  ================================================
 
-Cluster 10 lies about 100 um east of the beat counter, and cluster 15 about
-130 um west of the status register. The longest new net, the event from cluster
-10 to cluster 15, runs about 370 um. At the slow corner it loads the or2_1
-with about 65 fF, within the Liberty limits, and the event path has more than
-5 ns of setup slack in a 9.43 ns cycle. The spare flip-flop joins the chain of
-the nearest ``clk`` register on the same clock leaf, ahead of that register,
-so its hop has no skew of its own and the chain grows by one.
+The lock term is the D input of the lock register, which also holds the core
+reset. ``status[5]`` takes that reset anyway, so the next state is the same.
+Cluster 10 lies about 100 um east of the beat counter and cluster 15 about
+130 um west of the status register. The longest new net carries the event from
+cluster 10 to cluster 15, about 370 um, which loads an o21ai_1 with about
+65 fF, within its Liberty limits. The spare flip-flop joins the ``clk`` chain
+ahead of the nearest register on its own clock leaf whose scan nets stay below
+Metal5 and whose scan enable can take one more load, so the new hop has no
+skew of its own and the chain grows by one.
 
 No cell is added, removed, resized or moved, and no repair runs. The stage
-routes again only the nets that gained or lost a pin, 41 in all, including the
-tie nets of the used spares. They are routed globally on Metal1 to Metal4, so
-that Metal5, which carries the grid, keeps its masks. The clock nets keep their
-wires, and their spacing rule is taken off for the detailed router and put
-back afterwards, so that the router does not route them again. Antenna
-violations stop the stage, because a diode would be a new cell.
+routes again only the nets that gained or lost a pin, including the tie nets
+of the used spares, and lists them with their reasons. They are routed
+globally on Metal1 to Metal4. The clock nets keep their spacing rule in the
+database but not in the detailed router, which would otherwise route them all
+again. Every other wire is copied first. A wire that the router writes back
+with the same shapes is replaced by its copy, and one that it moved is listed.
+Antenna violations stop the stage, because a diode would be a new cell.
+
+Metal5 cannot hold exactly. ``u_sequencer/beat_count[2]`` is the only net of
+bit 2 of the beat count, and its base wire reaches a scan neighbour 480 um
+west on Metal5. Routed again, it loses those two Metal5 segments. TopVia1 and
+the layers above hold, and with them the grid's own masks.
 
 Sign-off holds revision 2 to the base with ``[frozen]`` (``base_layers``,
-``pins``, ``pin_order``, ``outline``, ``clock_tree`` and the layers from Metal5
-up), and ``equiv`` proves the patched netlist against the revision-2
-synthesis. ``make mask-diff`` compares the two GDS files layer by layer.
-Release 1.3 keeps its own sign-off configuration,
-``signoff/monreale_dmc_1_3.toml``, on the same base layout.
+``pins``, ``pin_order``, ``outline``, ``clock_tree`` and the layers that hold),
+and ``equiv`` proves the patched netlist against the revision-2 synthesis.
+``make mask-diff`` compares the two GDS files layer by layer, and ``make
+eco-nets`` lists every net whose wiring differs. Release 1.3 keeps its own
+sign-off configuration, ``signoff/monreale_dmc_1_3.toml``, on the same base
+layout, and ``make base-digest`` holds that layout to release 1.3's digest.

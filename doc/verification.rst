@@ -12,9 +12,13 @@ Reference model and testbench
 model/dmc_model_pkg.sv holds the bit-exact correction function for
 ``KNOTS`` 3, 4 and 5, the table address map and word layouts, the column
 staging rule, the register reset values and clamps, and the line, frame and
-status rules. An independent transcription of the formulas in Python agreed
-with it on 12,000 pixels at each ``KNOTS``. With floor rounding in place of
-round-half-up it reported 10,468 mismatches.
+status rules. It describes revision 2 of the interface (``ID[7:0]`` 0x02),
+in which ``STATUS[5]`` (``SHORT_LINE``) is set by a TLAST beat with a beat
+index below 479 while the lock holds for that beat. The lock of a beat is
+taken after its own TUSER or ``LONG_FRAME``, so a one-beat frame start sets
+the bit and a ``LONG_FRAME`` beat does not. An independent transcription of
+the formulas in Python agreed with it on 12,000 pixels at each ``KNOTS``.
+With floor rounding in place of round-half-up it reported 10,468 mismatches.
 
 tb/monreale_dmc_tb.sv instantiates ``monreale_dmc`` with its default
 parameters, records every port in every cycle and checks the record against
@@ -57,10 +61,43 @@ Run                 Content
                     rewritten node by node, each write timed to reach the register
                     file while a lane reads that node, so that every entry sees a
                     read and a write in one cycle
+``short_line``      ``SHORT_LINE`` read and cleared after each line: lines of 1, 2,
+                    478, 479, 480 and 481 beats locked and unlocked, one-beat frame
+                    starts locked, unlocked and early, a short line next to
+                    ``EARLY_FRAME`` and ``LONG_FRAME``, a line cut off by an early
+                    TUSER, the last line of a frame, a core reset with the bit set,
+                    a clear of bit 5 swept against a short line over 37 core cycles,
+                    and lines 3072 and 3073 of a 3074-line frame
 ==================  ==================================================================
 
-The ten runs take about 6 s together in Verilator. ``make bench`` builds and
-runs them.
+The eleven runs take about 8.5 s together in Verilator, of which
+``short_line`` takes about 2 s. ``make bench`` builds and runs them.
+
+Revision 2 expectations
+-----------------------
+
+Revision 2 changed what the earlier runs expect in two places, and none of
+their other checks changed. Every run reads ``ID`` at its start and now
+expects 0x444D0502. The runs below also read ``STATUS`` with ``SHORT_LINE``
+set, because they send short lines while locked. Each run counts those reads
+in its closing note, and the figures are for the seeds in design.json.
+``resets``, ``tables`` and ``grid_collision`` read no ``STATUS`` with the bit
+set, so only their ``ID`` expectation changed.
+
+==============  =====  ===============================================================
+Run             Reads  Short lines that set ``SHORT_LINE``
+==============  =====  ===============================================================
+``workload``    1      the one-beat lines 136 to 2043, read after the frame
+``dr1``         4      the one-beat and two-beat lines and the 64-beat lines of the
+                       140-line frames
+``dr2_dr3``     2      the 300-beat line after three 480-beat lines, still set after
+                       the clear of ``TABLE_TIMEOUT`` alone (0x10)
+``dr4_dr5``     74     the one-beat frame starts of the clear sweep, whose clear of
+                       0x3 leaves bit 5 set
+``errors``      9      the two-beat and 64-beat lines and the one-beat frames
+``registers``   1      the 8-beat lines with correction off
+``unlocked``    8      the 64-beat and 4-beat lines after each TUSER
+==============  =====  ===============================================================
 
 Register file checker
 ---------------------
@@ -89,21 +126,83 @@ a copy of the RTL, which clocks entry 7 on the falling edge, and runs
 entry 7 in the cycle of its write (port 1 read the new word 0x3036a where
 0xbf9d8 was due), and the target passes only on that message.
 
+Status checker
+--------------
+
+tb/dmc_status_checker.sv is bound to ``dmc_axil_status`` and, like the
+register file checker, is added by ``make bench`` alone, which passes
+``+status_checker`` so that every run fails without it. In every core cycle
+out of reset it takes the six event inputs of the status register and
+requires each of them to be set in ``STATUS`` after the next edge, also when
+a clear of that bit takes effect at the same edge. The interface lets an
+event and a clear between the address handshake and BVALID leave the bit
+either way, so the port checks accept a register in which the clear wins.
+Only this checker holds the design to its own rule that the event wins.
+
+The checker counts the events that meet a clear of their own bit in their
+cycle, and ``short_line`` fails unless at least one short line does. With
+seed 11 one of the 37 swept short lines met the clear in its cycle.
+``dr4_dr5`` meets it for ``NOT_READY`` and ``EARLY_FRAME``.
+
+SHORT_LINE mutants
+------------------
+
+Sign-off draws its own mutants, and its draw does not reach the
+``SHORT_LINE`` logic. ``make bench-rev2-mutants`` therefore applies each
+patch tests/cases/short_line_*.patch to its own copy of the RTL under
+build/bench_rev2/, builds the bench with both checkers on the copy and runs
+``short_line`` with seed 11. It first requires that run to pass on the
+unchanged design, and it fails if any mutant passes it. ``REV2_MUTANTS`` and
+``REV2_MUTANT_RUN`` select other patches and another run. The mutant benches
+are compiled at -O0, and the nine take about 11 minutes. All nine were
+caught:
+
+================================  ===========================================  ==============================================
+Patch                             Change                                       First failure in ``short_line``
+================================  ===========================================  ==============================================
+short_line_last_dropped           ``r1_last`` dropped from the event           a 480-beat line reads ``SHORT_LINE`` set
+short_line_registered_lock        registered ``locked`` for ``locked_now``     an unlocked one-beat frame start reads it clear
+short_line_start_dropped          ``line_start`` dropped from the index test   an unlocked one-beat frame start after a
+                                                                               480-beat line reads it clear
+short_line_limit_480              compare with ``LINE_BEATS - 9'd1``           a 480-beat line reads it set
+short_line_limit_478              compare with ``LINE_BEATS - 9'd3``           a 479-beat line reads it clear
+short_line_clear_width            ``clear_bits`` from bits 4:0 only            a 480-beat line after a clear reads it set
+short_line_clear_wins             a clear in the cycle of an event wins        the status checker: bit 5 lost its event
+short_line_id_revision1           ``ID[7:0]`` back to 0x01                     the ``ID`` read at the start of the run
+short_line_no_readback            ``STATUS`` read back from bits 4:0 only      an unlocked one-beat frame start reads it clear
+================================  ===========================================  ==============================================
+
+The target was also shown failing in two ways. With
+``REV2_MUTANTS=tests/cases/short_line_limit_478.patch`` and
+``REV2_MUTANT_RUN="+test=registers +seed=8"``, a run with no 479-beat line,
+it reported the mutant as survived and stopped with ``1 of 1 mutants
+survived``. With the status checker left out of the build
+(``BENCH_CHECKERS=tb/dmc_regfile_checker.sv``), short_line_clear_wins
+passed ``short_line`` at the ports and the target failed the same way,
+which confirms that only the checker sees that mutant.
+
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutants checks run in CI. On the frozen RTL
-(d271261) with the bench of this commit, ``signoff run --only
-design,bench,coverage,mutants`` gave:
+Sign-off's coverage and mutants checks run in CI. On the revision-2 RTL
+with the bench of this commit, ``signoff run signoff/monreale_dmc.toml --only
+design,bench,coverage,mutants --out build/signoff/bench_rev2`` gave SIGNOFF
+PARTIAL with all four groups passed:
 
 ===========================  ==========================  =========
 Figure                       Result                      Bar
 ===========================  ==========================  =========
+bench runs passed            11 of 11, 3.7 s together    40 s
 lines covered                99.64% (559 of 561)         90%
 branches covered             99.54% (216 of 217)         90%
 mutants caught, all          29 of 30                    26 of 30
 mutants caught, control      20 of 20                    14 of 20
 ===========================  ==========================  =========
+
+The figures are those of the frozen revision-1 RTL (d271261) as well. Of the
+50 drawn mutants only one lies in ``dmc_axil_status``, bit 2 of the status
+register stuck at 0 (caught by ``unlocked``), and none lies in the
+``SHORT_LINE`` logic, which ``make bench-rev2-mutants`` covers instead.
 
 Two mutants of the frozen RTL survived the earlier bench and got tests: a
 sequencer that held the row and grid macros through lines from 3072 up
@@ -147,6 +246,9 @@ Check                      What it holds                                        
                            in Verilator in shift mode, every output compared    chains
 ``make bench``             every register file read against its entry as it     entry 7 clocked on the falling
                            was before the edge (register file checker)          edge, ``bench-regfile-fault``
+``make bench``             every status event set in ``STATUS`` at the next     a clear that wins over an event,
+                           edge, also against a clear at that edge (status      ``bench-rev2-mutants``
+                           checker)
 ``make check-abstract``    supply pins on the TopMetal1 straps, uncovered,      a LEF with four faults
                            nothing on TopMetal2, signal pins on their edge
                            and layer

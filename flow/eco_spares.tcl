@@ -289,22 +289,19 @@ puts "eco_spares: [dict size $::touched] nets to route again, listed in $::env(R
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 report_step "incremental global route"
 
-# Hold every other net as special wiring
-# The detailed router then routes only the touched nets, below Metal5, and moves no
-# other wire, the clock tree's among them. Each held wire is kept as it was and put back
-# after routing.
-set held [dict create]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set path_itr [odb::dbWirePathItr]
-foreach net [$block getNets] {
+# Keep a copy of every other net's wire
+# The detailed router writes back the wires that it reads, and it may move a
+# neighbour to make room. Wires that come back with the same shapes are put back exactly
+# as they were, and the others are listed.
+proc wire_shapes { net } {
   set wire [$net getWire]
-  if { $wire == "NULL" || [$net isSpecial] || [dict exists $::touched [$net getName]] } {
-    continue
+  if { $wire == "NULL" } {
+    return ""
   }
-  set copy [odb::dbWire_create $block]
-  $copy append $wire
-  set special [odb::dbSWire_create $net ROUTED]
+  set shapes {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set path_itr [odb::dbWirePathItr]
   $path_itr begin $wire
   while { [$path_itr getNextPath $path] } {
     while { [$path_itr getNextShape $path_shape] } {
@@ -315,20 +312,44 @@ foreach net [$block getNets] {
         if { $via == "NULL" } {
           set via [$shape getVia]
         }
-        odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+        lappend shapes [list [$via getName] [$point getX] [$point getY]]
       } else {
         set box [$shape getBox]
-        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        lappend shapes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  odb::dbWire_destroy $wire
-  $net clearGuides
-  $net setSpecial
-  dict set held $net [list $copy [$net getNonDefaultRule]]
+  return [lsort $shapes]
 }
-puts "eco_spares: [dict size $held] nets held as special wiring"
-report_step "holding the other nets"
+
+set kept [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { $wire == "NULL" || [$net isSpecial] || [dict exists $::touched [$net getName]] } {
+    continue
+  }
+  set copy [odb::dbWire_create $block]
+  $copy append $wire
+  dict set kept $net [list $copy [wire_shapes $net]]
+}
+puts "eco_spares: [dict size $kept] other wires kept"
+
+# Take the spacing rule off the clock nets for the router
+# Read back in a new session, the tree's wires under the rule break their own double
+# spacing at cell pins and rails, and the router would route them all again.
+set rule_nets {}
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] != "NULL" && ![dict exists $::touched [$net getName]] } {
+    lappend rule_nets [list $net [$net getNonDefaultRule]]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco_spares: spacing rule held off [llength $rule_nets] clock nets"
+report_step "keeping the other wires"
+
+# Give the detailed router the whole range
+# It checks every net's guides against it, and the other nets keep theirs on Metal5.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The patch routes clean in a few iterations, so a run that has not converged by the
 # 24th is stopped to show its markers.
@@ -351,18 +372,30 @@ if { $antennas > 0 } {
   error "eco_spares: $antennas nets break the antenna rule"
 }
 
-# Put the held wires back
-dict for {net item} $held {
-  lassign $item copy rule
-  foreach special [$net getSWires] {
-    odb::dbSWire_destroy $special
-  }
-  $net clearSpecial
-  $copy attach $net
-  if { $rule != "NULL" } {
-    $net setNonDefaultRule $rule
+# Put back the other wires, and list those that the router moved
+foreach item $rule_nets {
+  lassign $item net rule
+  $net setNonDefaultRule $rule
+}
+set file [open $::env(REPORTS_DIR)/5_4_eco_nets.rpt a]
+set moved {}
+dict for {net item} $kept {
+  lassign $item copy shapes
+  if { [wire_shapes $net] == $shapes } {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    $copy attach $net
+  } else {
+    lappend moved [$net getName]
+    puts $file "[$net getName]\tmoved by the detailed router"
   }
 }
+close $file
+puts "eco_spares: [llength $moved] other nets moved by the detailed router: $moved"
+report_step "restoring"
+
 global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb
 report_step "writing"

@@ -87,9 +87,10 @@ eco-patch:
 rev1-sources:
 	rm -rf $(REV1_DIR)
 	mkdir -p $(REV1_DIR)
-	tar -cf - $(sort $(REV1_FILES)) | tar -xf - -C $(REV1_DIR)
-	patch -s -R -p1 -d $(REV1_DIR) < eco/revision2.patch
+	tar -cf - rtl model tb design.json | tar -xf - -C $(REV1_DIR)
+	patch -s -R -E -p1 -d $(REV1_DIR) < eco/revision2.patch
 	cd $(REV1_DIR) && sha256sum --quiet -c $(abspath eco/revision1.sha256)
+	cd $(REV1_DIR) && find rtl model tb design.json -type f | LC_ALL=C sort | diff - <(awk '{ print $$2 }' $(abspath eco/revision1.sha256) | LC_ALL=C sort)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); prefix = lambda p: sys.argv[2] + "/" + p; \
 	  d["files"] = [prefix(p) for p in d["files"]]; d["bench"]["files"] = [prefix(p) for p in d["bench"]["files"]]; \
 	  d["model"] = prefix(d["model"]); json.dump(d, open(sys.argv[3], "w"), indent=2)' \

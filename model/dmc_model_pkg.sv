@@ -14,7 +14,9 @@ package dmc_model_pkg;
   localparam int LONG_LINE = 2;
   localparam int LONG_FRAME = 3;
   localparam int TABLE_TIMEOUT = 4;
-  localparam logic [31:0] STATUS_MASK = 32'h0000_001f;
+  localparam int SHORT_LINE = 5;
+  localparam int STATUS_BITS = 6;
+  localparam logic [31:0] STATUS_MASK = 32'h0000_003f;
 
   // Register offsets
   localparam int REG_ID = 'h00;
@@ -241,7 +243,7 @@ package dmc_model_pkg;
 
   // Registers
   function automatic logic [31:0] id_value(int knots);
-    return {16'h444d, 8'(knots), 8'h01};
+    return {16'h444d, 8'(knots), 8'h02};
   endfunction
 
   function automatic logic [31:0] knot_stored(logic [31:0] value, int knots);
@@ -348,8 +350,8 @@ package dmc_model_pkg;
     logic [11:0] wrapped_line;
     logic [15:0] beat;
     ready_t ready;
-    logic [4:0] events;
-    logic [4:0] events_maybe;
+    logic [STATUS_BITS-1:0] events;
+    logic [STATUS_BITS-1:0] events_maybe;
   } beat_info_t;
 
   class dmc_line_tracker;
@@ -488,6 +490,10 @@ package dmc_model_pkg;
       end
       if (beat == LINE_BEATS)
         info.events[LONG_LINE] = 1'b1;
+
+      // Judge the TLAST beat by the lock after its own TUSER or LONG_FRAME
+      if (last && locked && beat < LINE_BEATS - 1)
+        info.events[SHORT_LINE] = 1'b1;
 
       info.locked = locked;
       info.line = 12'(line);

@@ -16,8 +16,8 @@ gds = "build/orfs/results/ihp-sg13g2/monreale_dmc/$variant/6_final.gds"
 [frozen]
 start = "build/orfs/results/ihp-sg13g2/monreale_dmc/base/6_final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "revision 2 is a metal-only change on release 1.3's base layers, and the grid's masks hold"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "revision 2 is a metal-only change on release 1.3's base layers; Metal5 changes where u_sequencer/beat_count[2], which revision 2 reads, is routed again"
 
 # Committed hand-off views, built again by make views
 [[rebuilt]]
