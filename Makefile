@@ -96,7 +96,7 @@ signoff-early: place
 # Whole sign-off
 # Every stage is rebuilt to GDS where its inputs changed, and every check runs even
 # when an earlier one fails, so that one run lists all misses.
-signoff: final views
+signoff: final views rev1-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory read-ports READ_PORTS_REPORT=runs/read_ports.txt \
@@ -112,6 +112,8 @@ signoff: final views
 	$(MAKE) --no-print-directory spare-report spare-report-fault spare-chain-fault || status=1; \
 	$(MAKE) --no-print-directory base-digest base-digest-fault mask-diff mask-diff-fault eco-nets eco-nets-fault || status=1; \
 	$(MAKE) --no-print-directory bench-rev2-mutants || status=1; \
+	signoff run signoff/monreale_dmc_1_3.toml --out $(SIGNOFF_OUT)/monreale_dmc_1_3 || status=1; \
+	$(MAKE) --no-print-directory eco-slack eco-slack-fault || status=1; \
 	exit $$status
 
 # Sign-off of release 1.3 on the same base layout

@@ -38,8 +38,8 @@ same position, layer and size (flow/pins.tcl, ``make pin-lock``), so routes
 that a chip made to 1.0 still land. Its abstract differs from 1.0's by the
 clearance cut around each signal pin in the obstructions, described below.
 The timing models, the hand-off SDCs and the scan chain order are new.
-Releases 1.2 and 1.3 keep the abstract of release 1.1 unchanged, byte for
-byte. Release 1.2 rebuilt the clock tree for power and release 1.3
+Releases 1.2, 1.3 and 1.4 keep the abstract of release 1.1 unchanged, byte
+for byte. Release 1.2 rebuilt the clock tree for power and release 1.3
 rebalanced it and added spare cells, so the timing models, the hand-off SDCs
 and the scan chain order are rebuilt; the clock insertion delays and the
 power below are release 1.3's. The chains keep their members and lengths,
@@ -261,16 +261,50 @@ SRAM macros           15.7             2.38           5.64
 total                 59.5             12.0           26.6
 ====================  ===============  =============  ===============
 
+Revision 2
+----------
+
+Release 1.4 is revision 2 of the block: ``ID[7:0]`` reads 0x02, and
+``STATUS[5]`` is the new RW1C bit ``SHORT_LINE``, set by a line of fewer than
+480 beats while lines are counted (doc/interface.rst). Nothing else at the
+ports changes. Revision 2 is made in the metal layers of release 1.3, on 12
+of its spare cells (doc/plan.rst, Revision 2). Every layer below Metal1 is
+unchanged, and so are TopVia1 and TopMetal1, which carry the block's grid
+with Metal5 (runs/mask_diff.txt):
+
+==========================  ============  ===========
+Layer                       XOR (um2)     Polygons
+==========================  ============  ===========
+Metal1                      2.9           23
+Via1                        1.8           53
+Metal2                      170.0         214
+Via2                        7.9           220
+Metal3                      688.0         141
+Via3                        2.4           67
+Metal4                      159.1         38
+Via4                        0.2           6
+Metal5                      125.3         3
+==========================  ============  ===========
+
+Metal5 changes on two signal nets only, and none of its straps. Take these
+views of release 1.4 again: the GDS, the netlist, the SPEF, both timing
+models (the clock pin's capacitance moves by 0.2 fF and some arcs by up to
+0.2 ps) and the hand-off SDCs, whose reference registers were chosen again.
+The scan chain file changes in chain 4, which takes the used spare flip-flop
+and grows from 630 to 631 flip-flops. The abstract is the same, byte for
+byte, and so are the pins and the outline.
+
 Spare cells
 -----------
 
-The block carries 816 spare cells in 24 clusters among its flip-flops, for a
-later change in metal only (doc/plan.rst, Spare cells; runs/spares.txt).
-Their inputs are tied, their outputs open, and the gates and tie cells are
-``dont_touch``. The 48 spare flip-flops are clocked by the trees (45 on
-``clk``, 3 on ``s_axil_aclk``) and stand outside the scan chains. Such a
-change alters the block's GDS, netlist, SPEF and timing models in the metal
-layers only; its abstract and pins stay as they are.
+The block carries 816 spare cells in 24 clusters among its flip-flops, for
+changes in metal only (doc/plan.rst, Spare cells; runs/spares.txt).
+Revision 2 uses 12 of them: 11 gates and one flip-flop in clusters 10 and 15.
+The other inputs are tied, their outputs open, and the unused gates and tie
+cells are ``dont_touch``. The 48 spare flip-flops are clocked by the trees
+(45 on ``clk``, 3 on ``s_axil_aclk``). The 47 unused ones stand outside the
+scan chains. Such a change alters the block's GDS, netlist, SPEF and timing
+models in the metal layers only, and its abstract and pins stay as they are.
 
 Scan
 ----
@@ -288,8 +322,9 @@ Chain   Clock              Length       Ports
 7       ``s_axil_aclk``    180          ``scan_in[7]``, ``scan_out[7]``
 ======  =================  ===========  ==============
 
-Chains 0, 2 and 4 hold 630 flip-flops and chains 1, 3, 5 and 6 hold 631,
-4,594 in all. No chain inverts and none holds a lockup latch. Each chain
+Chains 0 and 2 hold 630 flip-flops and chains 1, 3, 4, 5 and 6 hold 631,
+4,595 in all. Chain 4 holds the spare flip-flop of revision 2 at position 46,
+after ``u_sequencer/shift_copy[11]``. No chain inverts and none holds a lockup latch. Each chain
 takes its clock groups (the flip-flops behind one clock gate, or on a clock
 pin directly) one after another, from the latest clock arrival to the
 earliest, so the order is not the order of placement. The order of

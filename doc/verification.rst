@@ -277,10 +277,22 @@ Check                      What it holds                                        
                            group on sign-off's parasitics and activity; every   section, one with a figure that
                            section present, every line parsed, the kinds        is not a number, one whose
                            adding up to the network's row                       kinds don't add up
-``make spare-report``      every spare input tied, every spare output open,     a missing database, an open
-                           supplies connected, ``dont_touch`` on gates and      input, ``dont_touch`` swapped
-                           ties only, every flip-flop within 400 um of a        between a gate and a flip-flop,
-                           cluster                                              an open supply, a reach of 50 um
+``make spare-report``      every unused spare input tied, every unused spare    a missing database, an open
+                           output open, supplies connected, ``dont_touch`` on   input, ``dont_touch`` swapped
+                           unused gates and ties only, every flip-flop within   between a gate and a flip-flop,
+                           400 um of a cluster; a used spare driven on every    an open supply, a reach of 50 um,
+                           input and a used flip-flop on a chain                a used flip-flop off the chains
+                                                                                (``spare-chain-fault``)
+``make base-digest``       the base's routed database, DEF and netlist equal    revision 2's netlist beside the
+                           release 1.3's (eco/base-1.3.sha256)                  base's files
+``make mask-diff``         no layer below Metal1 changed between the base and   the routed repair of
+                           revision-2 GDS, and the area changed on each layer   ``eco_demo``, a missing file, a
+                                                                                missing top cell
+``make eco-nets``          every net whose wiring differs between the base and  a DEF without its NETS section
+                           revision-2 DEFs, and the stage's reason for it
+``make eco-slack``         worst setup and hold of the endpoints behind the     an empty net list
+                           touched nets, both layouts, both modes, slow and
+                           fast corners
 =========================  ===================================================  ===============================
 
 The scan-order step of the flow (flow/scan_order.tcl) also checks that every

@@ -147,13 +147,13 @@ proc distance { first second } {
   return [expr { abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin]) }]
 }
 
-# List the layers that a net's wire uses, a via by its upper layer
-proc wire_layers { net } {
+# List a wire's segments by layer and its vias by name
+proc wire_shapes { net } {
   set wire [$net getWire]
-  set layers {}
   if { $wire == "NULL" } {
-    return $layers
+    return ""
   }
+  set shapes {}
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   set path_itr [odb::dbWirePathItr]
@@ -162,23 +162,33 @@ proc wire_layers { net } {
     while { [$path_itr getNextShape $path_shape] } {
       set shape [$path_shape cget -shape]
       if { [$shape isVia] } {
+        set point [$path_shape cget -point]
         set via [$shape getTechVia]
         if { $via == "NULL" } {
           set via [$shape getVia]
         }
-        lappend layers [[$via getTopLayer] getName]
+        lappend shapes [list [$via getName] [$point getX] [$point getY]]
       } else {
-        lappend layers [[$shape getTechLayer] getName]
+        set box [$shape getBox]
+        lappend shapes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  return [lsort -unique $layers]
+  return [lsort $shapes]
 }
 
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 proc above_top { net } {
-  foreach name [wire_layers $net] {
-    set layer [[ord::get_db_tech] findLayer $name]
+  set tech [ord::get_db_tech]
+  foreach shape [wire_shapes $net] {
+    set layer [$tech findLayer [lindex $shape 0]]
+    if { $layer == "NULL" } {
+      set via [$tech findVia [lindex $shape 0]]
+      if { $via == "NULL" } {
+        set via [$::block findVia [lindex $shape 0]]
+      }
+      set layer [$via getTopLayer]
+    }
     if { [$layer getRoutingLevel] > $::top_level } {
       return 1
     }
@@ -277,7 +287,7 @@ dict for {name reasons} $::touched {
     lappend reasons "base wire above $top_layer removed"
     lappend lost $name
   }
-  puts $file "$name\t[join $reasons {; }]"
+  puts $file "$name\t[join [lsort -unique $reasons] {; }]"
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
@@ -293,35 +303,6 @@ report_step "incremental global route"
 # The detailed router writes back the wires that it reads, and it may move a
 # neighbour to make room. Wires that come back with the same shapes are put back exactly
 # as they were, and the others are listed.
-proc wire_shapes { net } {
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    return ""
-  }
-  set shapes {}
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set path_itr [odb::dbWirePathItr]
-  $path_itr begin $wire
-  while { [$path_itr getNextPath $path] } {
-    while { [$path_itr getNextShape $path_shape] } {
-      set shape [$path_shape cget -shape]
-      if { [$shape isVia] } {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        if { $via == "NULL" } {
-          set via [$shape getVia]
-        }
-        lappend shapes [list [$via getName] [$point getX] [$point getY]]
-      } else {
-        set box [$shape getBox]
-        lappend shapes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [lsort $shapes]
-}
-
 set kept [dict create]
 foreach net [$block getNets] {
   set wire [$net getWire]

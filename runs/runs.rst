@@ -351,3 +351,80 @@ beside this table give the tool's lines and the causes.
      - 43,237
      - 725,045
      - 10-release-1.3.rst
+   * - 31
+     - revision 2 (346894d)
+     - metal-only stage, first routing; sign-off without the function group
+     - met
+     - 0
+     - met
+     - n/a
+     - 0
+     - 43,237
+     - 725,045
+     - 11-release-1.4.rst
+   * - 32
+     - revision 2
+     - metal-only stage, other nets held as special wiring, stopped
+     - not run
+     - not run
+     - not run
+     - n/a
+     - 6
+     - 43,237
+     - 725,045
+     - 11-release-1.4.rst
+   * - 33
+     - revision 2
+     - as 32 with new taps, stopped, router crash
+     - not run
+     - not run
+     - not run
+     - n/a
+     - 6
+     - 43,237
+     - 725,045
+     - 11-release-1.4.rst
+   * - 34
+     - revision 2 (2d826a4)
+     - metal-only stage, other wires put back from copies
+     - see 36
+     - see 36
+     - see 36
+     - n/a
+     - 0
+     - 43,237
+     - 725,045
+     - 11-release-1.4.rst
+   * - 35
+     - revision 2
+     - as 34, router below Metal5, stopped
+     - not run
+     - not run
+     - not run
+     - n/a
+     - 2
+     - 43,237
+     - 725,045
+     - 11-release-1.4.rst
+   * - 36
+     - revision 2 (2d826a4)
+     - sign-off of run 34, SIGNOFF PASS
+     - +0.941
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 43,237
+     - 725,045
+     - 11-release-1.4.rst
+   * - 37
+     - revision 1 (346894d)
+     - clean checkout, base from synthesis, equal to release 1.3's digest
+     - +0.927
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 43,237
+     - 725,045
+     - 11-release-1.4.rst

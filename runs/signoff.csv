@@ -14,3 +14,18 @@ monreale_dmc,setup_slack_ns,0.927091
 monreale_dmc,synth_cells,37073
 monreale_dmc,timed_endpoints,19783
 monreale_dmc,wire_length_um,2.57037e+06
+monreale_dmc_1_3,bench_latency_cycles,12
+monreale_dmc_1_3,bench_mpixels_per_s,212.09
+monreale_dmc_1_3,cell_area_um2,725045
+monreale_dmc_1_3,core_area_um2,2.66724e+06
+monreale_dmc_1_3,die_area_um2,2.73884e+06
+monreale_dmc_1_3,excepted_endpoints,8
+monreale_dmc_1_3,exceptions,8
+monreale_dmc_1_3,hold_slack_ns,0.029601
+monreale_dmc_1_3,max_delays_ns,4
+monreale_dmc_1_3,period_ns,9.43
+monreale_dmc_1_3,power_mw,18.2125
+monreale_dmc_1_3,setup_slack_ns,0.927091
+monreale_dmc_1_3,synth_cells,37073
+monreale_dmc_1_3,timed_endpoints,19783
+monreale_dmc_1_3,wire_length_um,2.57037e+06

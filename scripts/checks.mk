@@ -3,7 +3,7 @@
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_OUT ?= build/checks
-CHECKS_RESULTS ?= build/orfs/results/ihp-sg13g2/monreale_dmc/base
+CHECKS_RESULTS ?= $(FLOW_RESULTS)
 
 .PHONY: checks checks-fault xcheck xcheck-fault param-check param-check-fault \
         read-ports read-ports-fault no-tm2 no-tm2-fault sdc-readback sdc-readback-fault \

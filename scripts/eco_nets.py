@@ -24,6 +24,10 @@ def read_nets(path):
         text = open(path).read()
     except OSError as error:
         fail("cannot read %s: %s" % (path, error))
+    match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not match:
+        fail("%s gives no distance units" % path)
+    read_nets.units = int(match.group(1))
     nets = {}
     for section in ("SPECIALNETS", "NETS"):
         match = re.search(r"^%s \d+ ;\n(.*?)^END %s" % (section, section), text, re.S | re.M)
@@ -42,6 +46,23 @@ def read_nets(path):
             wiring = re.sub(r"\s+", " ", rest)
             nets[(section, name)] = (pins, wiring)
     return nets
+
+
+# Sum the routed length of a net's wiring
+def routed_length(wiring, units):
+    total = 0
+    for segment in re.split(r"(?:ROUTED|NEW) ", wiring)[1:]:
+        points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment)
+        previous = None
+        for x, y in points:
+            if previous is not None:
+                x = previous[0] if x == "*" else int(x)
+                y = previous[1] if y == "*" else int(y)
+                total += abs(x - previous[0]) + abs(y - previous[1])
+            else:
+                x, y = int(x), int(y)
+            previous = (x, y)
+    return total / units
 
 
 # Compare the routing layers of a net's wiring
@@ -95,7 +116,8 @@ for key in sorted(set(base) | set(revised)):
     if reason is None:
         unlisted.append(plain)
         reason = "moved by the detailed router"
-    rows.append((section, plain, change, ",".join(touched) or "-", reason))
+    length = routed_length(after[1], read_nets.units) if after else 0.0
+    rows.append((section, plain, change, ",".join(touched) or "-", "%.1f" % length, reason))
 
 missing = sorted(set(listed) - {row[1] for row in rows})
 
@@ -116,8 +138,13 @@ with open(report_path, "w") as report:
             layer_count[layer] += 1
     report.write("layers with changed segments: %s\n"
                  % ", ".join("%s %d nets" % item for item in sorted(layer_count.items())))
-    report.write("\n%-12s %-40s %-16s %-28s %s\n" % ("section", "net", "change", "layers changed", "reason"))
+    spare_rows = [row for row in rows if row[1].startswith("eco_")]
+    if spare_rows:
+        longest = max(spare_rows, key=lambda row: float(row[4]))
+        report.write("longest new net %s, %s um routed\n" % (longest[1], longest[4]))
+    report.write("\n%-12s %-40s %-16s %-28s %-10s %s\n"
+                 % ("section", "net", "change", "layers changed", "length um", "reason"))
     for row in rows:
-        report.write("%-12s %-40s %-16s %-28s %s\n" % row)
+        report.write("%-12s %-40s %-16s %-28s %-10s %s\n" % row)
 print("eco-nets: %d nets differ, %d listed by the stage, %d not listed, report in %s"
       % (len(rows), len(listed), len(unlisted), report_path))

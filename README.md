@@ -11,21 +11,83 @@ at 106 MHz with six SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.3, signed off.** Release 1.3 is commit 3155504, at
-which its release run ran; the commits after it add records only. Its
-design files are those of 269e77c with the check fixes of 958aeef and
-a1f0553, and its views and recorded figures those of b97767d (run 28). A
-clean checkout of b97767d built every stage and the views (run 29, `make
-views`), which came out equal to the committed views and to run 28's
-database byte for byte. `make signoff` then ended `SIGNOFF PASS` on that
-build with every own check passing (run 29, 29 minutes), and `signoff run
-signoff/monreale_dmc.toml --release` at 3155504 ended `SIGNOFF PASS` as a
-release with nothing left out (run 30, runs/10-release-1.3.rst).
-Release 1.2 is commit 6e9b1ac, release 1.1 commit e7f1834 and release 1.0
-commit c7baaa5. The read-port report of the routed database is
-runs/read_ports.txt. The hand-off views are built by `make views` and
-described in doc/integration.rst. The abstract, the timing models, the
-hand-off SDCs and the scan chain order are committed in views/.
+**Status: release 1.4, revision 2, signed off.** Release 1.4 is revision 2
+of the block (`ID[7:0]` 0x02), which adds the status bit `SHORT_LINE`
+(`STATUS[5]`), made in the metal layers of release 1.3 on 12 of its spare
+cells. Its release commit and runs are given in runs/11-release-1.4.rst. Its
+base layers are release 1.3's, which the same commit builds from the
+revision-1 sources (eco/revision2.patch undone) and holds to release 1.3's
+digest (`make base-digest`). Release 1.3 is commit 3155504, release 1.2
+commit 6e9b1ac, release 1.1 commit e7f1834 and release 1.0 commit c7baaa5.
+Release 1.3 keeps its own sign-off configuration,
+signoff/monreale_dmc_1_3.toml, which passes on the same base. The read-port
+report of the routed database is runs/read_ports.txt. The hand-off views are
+built by `make views` and described in doc/integration.rst. The abstract,
+the timing models, the hand-off SDCs and the scan chain order are committed
+in views/.
+
+## Changes in release 1.4
+
+- Revision 2 of the interface: `SHORT_LINE` is set by a TLAST beat with a
+  beat index below 479 in a counted line, and `ID[7:0]` reads 0x02
+  (doc/interface.rst). The RTL in rtl/ is revision 2. Release 1.3's RTL,
+  model and bench are kept as eco/revision2.patch, which `make rev1-sources`
+  undoes on a copy in build/rev1, checked against eco/revision1.sha256.
+- The bench checks the new bit in a run of its own (`short_line`), a status
+  checker bound in `make bench` holds the event over a clear in the same
+  cycle, and `make bench-rev2-mutants` catches nine mutants of the new logic
+  (doc/verification.rst).
+- A metal-only stage (flow/eco_spares.tcl) wires the patch (eco/revision2.tcl)
+  into spare cells of the routed base, stitches the used spare flip-flop into
+  chain 4, routes only the nets that gained or lost a pin, and puts every
+  other wire back from its copy, listing the six that the router moved.
+- `make mask-diff` compares the GDS of the base and of revision 2 layer by
+  layer (runs/mask_diff.txt), `make eco-nets` lists every net whose wiring
+  differs (runs/eco_nets.txt), and `make eco-slack` gives the slack of the
+  endpoints behind them in both layouts (runs/eco_slack.txt).
+
+## Release 1.4 against release 1.3
+
+Figures of 1.4 come from sign-off of run 34's layout (run 36) and the
+reports that `make signoff` writes from it; those of 1.3 from run 28 and
+from sign-off of the base with signoff/monreale_dmc_1_3.toml.
+
+| Spares | 1.4 | 1.3 |
+|---|---|---|
+| used | 12 of 624 gates and flip-flops: cluster 10 2 nand2_1, 1 nor2_1, 2 o21ai_1, 1 and2_1; cluster 15 1 sdfrbpq_1, 1 o21ai_1, 1 a21oi_1, 1 and2_1, 2 or2_1 | none |
+| left | 612 gates and flip-flops, 47 of 48 flip-flops, 192 ties (one spare tie-low also drives `u_axil/_2079_/B1`) | 624 |
+| longest new net | 382.9 um routed (`eco_short_line_n`, cluster 10 to cluster 15) | |
+| farthest pin on a net that a spare reads | 674.5 um (`beat_count[2]`, whose scan neighbour lies west) | |
+
+| Routing and masks | 1.4 | 1.3 |
+|---|---|---|
+| nets routed again | 37: 12 new, 18 that gained or lost a pin, and 7 tie nets of the used spares (runs/eco_nets.txt) | |
+| other nets moved by the router | 6, no clock net | |
+| masks changed | Metal1 to Metal5, Via1 to Via4 (runs/mask_diff.txt) | |
+| masks unchanged | every layer below Metal1, TopVia1, TopMetal1 and above | |
+| Metal5 | 125.3 um2 in 3 polygons, on 2 signal nets | |
+
+| Timing (sign-off) | 1.4 | 1.3 |
+|---|---|---|
+| worst setup, func, slow_1p08V_125C | +0.941 ns | +0.927 ns |
+| worst hold, fast / slow | +0.034 / +0.179 ns | +0.030 / +0.177 ns |
+| shift setup, slow | +26.88 ns | +26.87 ns |
+| endpoints behind the new nets (4), setup slow / hold fast | +2.561 / +0.104 ns | |
+| endpoints behind every touched net (850), setup slow / hold fast | +1.867 / +0.091 ns | +1.882 / +0.087 ns |
+| `clk` insertion, slow, min to max | 1.943 to 2.287 ns, spread 0.344 | 1.928 to 2.286 ns, spread 0.358 |
+
+| Power on the workload, typ_1p20V_25C, mW | 1.4 | 1.3 |
+|---|---|---|
+| clock network | 5.972 | 5.970 |
+| total (goal at most 21.2) | 18.215 | 18.213 |
+
+| Scan chains | 1.4 | 1.3 |
+|---|---|---|
+| chains 0 and 2 | 630 | 630 |
+| chain 4 | **631**, with the spare flip-flop at position 46 | 630 |
+| chains 1, 3, 5 and 6 | 631 | 631 |
+| chain 7 (`s_axil_aclk`) | 180 | 180 |
+| flip-flops on chains | 4,595 | 4,594 |
 
 ## Changes in release 1.3
 
@@ -145,40 +207,39 @@ flip-flops account for about 0.05 mW of it.
 
 ## Targets and results
 
-Figures of 1.3 come from sign-off of run 28 and those of 1.2 from run 23,
-unless the row names another source.
+Figures of 1.4 come from sign-off of run 34's layout (run 36) and those of
+1.3 from run 28, unless the row names another source.
 
-| Target | Specification | 1.3 | 1.2 |
+| Target | Specification | 1.4 | 1.3 |
 |---|---|---|---|
-| Core clock, setup | 9.43 ns (106 MHz) at slow_1p08V_125C, 5% OCV, 280 ps | +0.927 ns worst slack, func | +1.067 ns |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.030 ns (fast), +0.177 ns (slow) | +0.023 ns, +0.137 ns |
+| Core clock, setup | 9.43 ns (106 MHz) at slow_1p08V_125C, 5% OCV, 280 ps | +0.941 ns worst slack, func | +0.927 ns |
+| Hold | 50 ps uncertainty, slow and fast corners | +0.034 ns (fast), +0.179 ns (slow) | +0.030 ns, +0.177 ns |
 | Register clock | 18.86 ns (53 MHz), related to the core clock | timed with the core clock, met | met |
-| Scan shift | 25 MHz on both clocks | setup +26.87 ns, hold +0.030 ns | +26.59 ns, +0.023 ns |
+| Scan shift | 25 MHz on both clocks | setup +26.88 ns, hold +0.034 ns | +26.87 ns, +0.030 ns |
 | Pixel input, output | 3.8 ns, 4.7 ns outside the block | met (sign-off `sdc` and `slack`) | met |
 | AXI4-Lite input, output | 9.4 ns outside the block | met (sign-off `sdc` and `slack`) | met |
 | Throughput | 212 Mpixel/s, two pixels a cycle | 212.09 Mpixel/s (bench `workload`) | 212.09 |
 | Latency | fixed, at most 12 cycles | 12 cycles in every case (bench) | 12 |
-| Utilization | 56% at the start of placement | 56.00% at placement (check-floorplan, spares left out), 59.46% final with the spares | 56.00%, 59.09% |
+| Utilization | 56% at the start of placement | 56.00% at placement (check-floorplan, spares left out), 59.46% final with the spares | same |
 | Outline | rectangle, 1.3:1 wide | die 1886.88 x 1451.52 um (1.2999:1), core 1866.72 x 1428.84 um | same |
 | Die area | at most 2,738,845 um2 (fixed at RTL freeze) | 2,738,844 um2 (sign-off goal) | same |
-| Placed cells | about 31,000 (first estimate, corrected), KNOTS 3 to 5 | 43,237 placed with 816 spares, 37,073 synthesized, KNOTS = 5 | 42,391 |
+| Placed cells | about 31,000 (first estimate, corrected), KNOTS 3 to 5 | 43,237 placed with 816 spares (12 used), 36,966 synthesized, KNOTS = 5 | 43,237, 37,073 synthesized |
 | Edges | pixel in west, out east, AXI4-Lite, clocks, scan north | 136 north, 67 west, 67 east, at 1.0's positions | same |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | sign-off `routing`; `make no-tm2`: no TopMetal2 shape | same |
-| Static IR drop | within 3% per rail | 0.083% (1.0 mV) | 0.056% |
-| Slew | Liberty limits | highest ratio 0.794 (runs/slew_report.txt) | 0.794 |
-| Read ports | report each port's worst slack and the register file's share | read +3.11 to +3.72 ns, to the lanes +2.25 to +3.10 ns, 17.61% of cell area (runs/read_ports.txt) | read +3.01 to +3.63 ns, to the lanes +2.27 to +2.99 ns, 17.86% |
+| Static IR drop | within 3% per rail | 0.083% (1.0 mV, `VSS`) | 0.083% |
+| Slew | Liberty limits | highest ratio 0.868, a register-file gate enable (runs/slew_report.txt) | 0.868 |
+| Read ports | report each port's worst slack and the register file's share | read +3.11 to +3.72 ns, to the lanes +2.25 to +3.10 ns, 17.61% of cell area (runs/read_ports.txt) | same |
 | Hand-off views | GDS, LEF, netlist, constraints, slow and fast timing models | `make views`; LEF, models, SDCs and scan chains committed in views/ and compared by sign-off | same |
-| Chip routes to pins | | 270 of 270 routed, 0 access failures, 0 markers (abstract unchanged) | 270 of 270 routed, 0 access failures, 0 markers |
+| Chip routes to pins | | 270 of 270 routed, 0 access failures, 0 markers (abstract unchanged) | same |
 | DRC, LVS | no marker, clean | 0 markers, LVS clean | same |
-| Power (release targets) | 1.3: clock network at most 6.2 mW, total at most 18.3 mW; 1.2: 9.2 and 21.2 mW | 5.97 mW and 18.21 mW on the workload (typical corner) | 5.54 and 17.57 mW |
-| Clock spread (release 1.3) | `clk` at slow at most 0.45 ns, port skew at most 0.20 ns | 0.358 ns, 0.187 ns | 0.766 ns, 0.419 ns |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.64%, 99.54%; 29 of 30, 20 of 20 | 99.64%, 99.54%; 29 of 30, 20 of 20 |
+| Power | goal at most 21.2 mW on the workload | 18.22 mW, clock network 5.97 mW (typical corner) | 18.21 and 5.97 mW |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.64%, 99.54%; 29 of 30, 20 of 20; 9 of 9 `SHORT_LINE` mutants | 99.64%, 99.54%; 29 of 30, 20 of 20 |
 
 ## Status
 
 The block meets every target of the specification. The plan's first
 estimate of about 31,000 placed cells did not hold and is corrected to the
-measured count (43,237 in 1.3, with 816 spare cells). The lanes synthesize to about 15,000 cells
+measured count (43,237 in 1.3 and 1.4, with 816 spare cells). The lanes synthesize to about 15,000 cells
 each against 11,000 planned, two thirds of them in multipliers and blends
 (doc/plan.rst, Size; runs/lane_cells.txt). `KNOTS` is 5, whose predicted
 placed count was nearest (runs/01-trial-synthesis.rst,
@@ -199,11 +260,23 @@ What stays open:
 - Capture mode is not a timing mode, so the reset bypass through
   `test_mode` is not timed. The bench runs the design at `KNOTS` = 5 only,
   and the other values are only built and linted (`make param-check`).
-- No metal-only change has been made on the spares, and none was timed.
-  The sizing and the review rest on the RTL and on release 1.2's netlist
-  (doc/design_review.rst, DR-15 to DR-19). A spare flip-flop wired in later
-  is outside the chains until the change stitches it in, and its hold on a
-  scan hop was not checked.
+- Metal5 does not hold in revision 2. `u_sequencer/beat_count[2]` is the
+  only source of bit 2 of the beat count, and routed again it loses the two
+  Metal5 segments that reach its scan neighbour; the router also took one
+  Metal5 segment for `u_axil/_0863_`. Holding every other net as special
+  wiring, and keeping the detailed router below Metal5, both left markers
+  that the router could not clear (runs/11-release-1.4.rst, runs 32, 33 and
+  35). TopVia1, TopMetal1 and every layer below Metal1 hold.
+- The metal-only stage moved six neighbouring signal nets. No clock net was
+  rerouted: their spacing rule is taken off for the router only, and their
+  wires are put back from copies.
+- The white-box status checker holds the design to its own rule that an
+  event wins over a clear in the same cycle; at the ports the interface
+  leaves that case free, so `bench-rev2-mutants` relies on the checker for
+  that one mutant. Sign-off's own mutant draw puts no mutant in the new
+  logic.
+- Revision 2 was made from the patch plan and the review; no later change
+  has been tried on the 612 spares that are left.
 - The clock balancing works on the placement estimate, whose spread (0.287
   ns) the routed layout exceeds by 0.07 ns. The spare flip-flops add about
   0.05 mW of clock-pin power; the remaining 0.16 mW rise in the registers'
@@ -243,8 +316,10 @@ What stays open:
 No item is pending, and no locked limit was found to misstate the
 requirements.
 
-RTL freeze: the RTL of commit d271261 is frozen. Any later change to rtl/
-needs a reason from a report, a review finding or a failing test.
+RTL freeze: the RTL of commit d271261 is frozen as revision 1, and
+revision 2 changes it only for `SHORT_LINE` and the `ID` value. Any later
+change to rtl/ needs a reason from a report, a review finding or a failing
+test.
 
 ## Documents
 
@@ -270,14 +345,18 @@ IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's function group (design, bench, coverage, mutants), `make bench` with the register file checker and its fault, the four-state, parameter and TopMetal2 checks, the flow through global placement with its gate, the floorplan, scan, scan-chain, abstract, read-port and spare checks on the placed database, the chip rails, pin positions and chip pin routes over the committed abstract, and `signoff run --early` |
-| `make bench` | every testbench run in Verilator, with the register file checker |
-| `make place` | synthesis, floorplan, scan, power grid and placement |
-| `make final` | the flow to GDS |
+| `make bench` | every testbench run in Verilator, with the register file and status checkers |
+| `make bench-rev2-mutants` | the nine `SHORT_LINE` mutants, each on its own copy of the RTL |
+| `make place` | synthesis of revision 1, floorplan, scan, power grid and placement of the base |
+| `make base` | the base of release 1.3 to GDS; `make base-digest` holds it to release 1.3's digest |
+| `make final` | the base, the synthesis of revision 2 and the metal-only stage, to the GDS of revision 2 |
 | `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF, hand-off SDCs and scan chains in build/views |
-| `make signoff` | every stage from a clean checkout, the views, `signoff run`, the project's own checks and the reports under runs/ |
+| `make signoff` | every stage from a clean checkout, the views, `signoff run` of revision 2 and of release 1.3, the project's own checks and the reports under runs/ |
+| `make mask-diff`, `make eco-nets`, `make eco-slack` | the layers, nets and endpoint slack that revision 2 changes against the base (runs/mask_diff.txt, runs/eco_nets.txt, runs/eco_slack.txt) |
+| `make eco-patch` | writes eco/revision2.patch from the git history (the only target that needs it) |
 | `make clock-power` | the clock network's power split by kind, level and group, the registers' clock pins and the scan hops, on sign-off's parasitics and workload activity (runs/clock_power.txt) |
 | `make clock-trace` | the `clk` arrivals at the slow corner by gated group, on sign-off's parasitics (runs/clock_trace.txt) |
-| `make spare-report` | the spare cells by kind and area, their ties, supplies and `dont_touch`, and each flip-flop's distance to the nearest cluster (runs/spares.txt) |
+| `make spare-report` | the spare cells by kind and area, their ties, supplies and `dont_touch`, the used spares and their nets, and each flip-flop's distance to the nearest cluster (runs/spares.txt) |
 | `make picture`, `make unit-picture` | the routed layout and the placement by unit, as PNG under runs/ |
 
 `make ci` is what CI runs (.ci/run), in about 18 minutes. `make signoff`
