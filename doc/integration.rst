@@ -41,9 +41,9 @@ The timing models, the hand-off SDCs and the scan chain order are new.
 Releases 1.2, 1.3 and 1.4 keep the abstract of release 1.1 unchanged, byte
 for byte. Release 1.2 rebuilt the clock tree for power and release 1.3
 rebalanced it and added spare cells, so the timing models, the hand-off SDCs
-and the scan chain order are rebuilt; the clock insertion delays and the
-power below are release 1.3's. The chains keep their members and lengths,
-and the 48 spare flip-flops stand outside them.
+and the scan chain order are rebuilt. Release 1.4 changes only the metal
+layers (Revision 2, below), and the clock insertion delays and the power
+below are its own.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -77,20 +77,20 @@ the hand-off netlist, one SPEF and the cell and SRAM Liberty, at the slow
 and fast corners, once with the views' parasitics and once with sign-off's.
 A warning while the SDC is read fails the check. Every object matched. At
 the slow corner the worst slacks agree with sign-off within 0.4 ps, and at
-the fast corner within 5.4 ps, setup and hold. Sign-off refers port budgets
+the fast corner within 8.8 ps, setup and hold. Sign-off refers port budgets
 at the fast corner to the register nearest that corner's mean arrival, and
 the hand-off SDCs to the slow corner's, so port setup and hold there can
 differ; the block has more than 3.8 ns of setup slack at that corner. (In
 release 1.1 port setup at the fast corner differed by up to 31 ps.) Figures
-of run 28 (release 1.3), in ns, with the views' parasitics:
+of run 36 (release 1.4), in ns, with the views' parasitics:
 
 =====  ============  ===============  ===========  ===========
 Mode   Check         Corner           Hand-off     Sign-off
 =====  ============  ===============  ===========  ===========
-func   setup         slow_1p08V_125C  +0.927093    +0.927091
-func   hold          fast_1p32V_m40C  +0.029601    +0.029601
-shift  setup         slow_1p08V_125C  +26.870720   +26.870719
-shift  hold          fast_1p32V_m40C  +0.029601    +0.029601
+func   setup         slow_1p08V_125C  +0.940553    +0.940552
+func   hold          fast_1p32V_m40C  +0.030881    +0.033958
+shift  setup         slow_1p08V_125C  +26.883417   +26.883416
+shift  hold          fast_1p32V_m40C  +0.030881    +0.033958
 =====  ============  ===============  ===========  ===========
 
 Abstract
@@ -167,13 +167,13 @@ runs/integration_figures.txt).
 =================  ===============  ==========================  =============
 Corner             Sinks            Insertion delay (ns)        Mean (ns)
 =================  ===============  ==========================  =============
-slow_1p08V_125C    ``clk``          1.928 to 2.286              2.079
+slow_1p08V_125C    ``clk``          1.943 to 2.287              2.081
                    ``s_axil_aclk``  2.124 to 2.188              2.143
-                   SRAM ``A_CLK``   0.997 to 1.195              1.108
-typ_1p20V_25C      ``clk``          1.182 to 1.421              1.291
-                   ``s_axil_aclk``  1.315 to 1.361              1.331
-                   SRAM ``A_CLK``   0.622 to 0.744              0.691
-fast_1p32V_m40C    ``clk``          0.774 to 0.936              0.849
+                   SRAM ``A_CLK``   0.997 to 1.196              1.108
+typ_1p20V_25C      ``clk``          1.190 to 1.421              1.292
+                   ``s_axil_aclk``  1.316 to 1.361              1.331
+                   SRAM ``A_CLK``   0.623 to 0.744              0.691
+fast_1p32V_m40C    ``clk``          0.779 to 0.937              0.850
                    ``s_axil_aclk``  0.879 to 0.913              0.891
                    SRAM ``A_CLK``   0.411 to 0.490              0.455
 =================  ===============  ==========================  =============
@@ -236,10 +236,10 @@ On the bench's ``workload`` run (two pixels every cycle, 212.09 Mpixel/s),
 the block draws 18.2 mW at typ_1p20V_25C. Sign-off computes it from the
 toggle counts of that run on the routed netlist, simulated without cell
 delays, so glitch power is left out. Leakage needs no activity and is given
-at every corner (``make integration-figures``). Figures of run 28 (release
-1.3); release 1.2 drew 17.57 mW and release 1.1 23.55 mW, 11.49 mW of it in
-the clock tree, whose buffers release 1.2 sizes for power (doc/plan.rst,
-Clocking).
+at every corner (``make integration-figures``). Figures of run 36 (release
+1.4), 0.002 mW above release 1.3; release 1.2 drew 17.57 mW and release
+1.1 23.55 mW, 11.49 mW of it in the clock tree, whose buffers release 1.2
+sizes for power (doc/plan.rst, Clocking).
 
 ==========================  ===========
 Group (typ_1p20V_25C)       Power (mW)

@@ -700,7 +700,11 @@ Spare flip-flops stand in no scan chain, so the eight chains keep their
 lengths and members. Their ``SCE`` and ``SCD`` are tied low. A metal change
 that uses one also stitches it into the nearest chain of its domain, with
 ``SCD`` from the previous member, ``Q`` to the next one's ``SCD`` and ``SCE`` on
-the scan enable, and the chain grows by one in the test patterns.
+the scan enable, and the chain grows by one in the test patterns. A spare
+counts as used once one of its outputs drives a load. The checks then judge
+it as a functional cell, so a used flip-flop must stand on a chain, and
+``make spare-report`` lists the used spares, their nets and the farthest pin
+on each.
 
 The starting utilization of 56.00% is that of the functional netlist, which
 sized the die. The spares are added after global placement and are left out

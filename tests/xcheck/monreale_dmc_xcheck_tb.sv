@@ -267,7 +267,7 @@ module monreale_dmc_xcheck_tb;
     // gives KNOTS.
     $display("xcheck: register write and read");
     axil_read(16'h0000, identity);
-    if (identity[31:16] !== 16'h444d || identity[7:0] !== 8'h01 || identity[15:8] < 3 || identity[15:8] > 5) begin
+    if (identity[31:16] !== 16'h444d || identity[7:0] !== 8'h02 || identity[15:8] < 3 || identity[15:8] > 5) begin
       error($sformatf("ID reads %h", identity));
     end
     knot_expected = 32'h0567_8123 & ~(32'hffff_f000 << (4 * (identity[15:8] - 1))) & 32'h0fff_f3ff;
