@@ -285,8 +285,8 @@ Check                      What it holds                                        
                                                                                 (``spare-chain-fault``)
 ``make base-digest``       the base's routed database, DEF and netlist equal    revision 2's netlist beside the
                            release 1.3's (eco/base-1.3.sha256)                  base's files
-``make mask-diff``         no layer below Metal1 changed between the base and   the routed repair of
-                           revision-2 GDS, and the area changed on each layer   ``eco_demo``, a missing file, a
+``make mask-diff``         no layer below Metal1 changed between the base and   an Activ box added to the
+                           revision-2 GDS, and the area changed on each layer   revised GDS, a missing file, a
                                                                                 missing top cell
 ``make eco-nets``          every net whose wiring differs between the base and  a DEF without its NETS section
                            revision-2 DEFs, and the stage's reason for it

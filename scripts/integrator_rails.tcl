@@ -3,7 +3,7 @@
 set tech_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 set block_lef $::env(RAILS_LEF)
 set out $::env(RAILS_OUT)
-set config signoff/monreale_dmc.toml
+set config signoff/monreale_dmc.common.toml
 set pdn_script flow/pdn.tcl
 file mkdir $out
 

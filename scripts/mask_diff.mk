@@ -5,10 +5,10 @@ MASK_BASE_GDS ?= $(MASK_VARIANTS)/base/6_final.gds
 MASK_REVISED_GDS ?= $(MASK_VARIANTS)/rev2/6_final.gds
 MASK_REPORT ?= runs/mask_diff.txt
 MASK_TOP ?= monreale_dmc
-MASK_FAULT_GDS ?= $(MASK_VARIANTS)/eco_demo/6_final.gds
 MASK_FAULT_OUT ?= build/mask_diff/fault
 
-MASK_DIFF_RUN = $(or $(PYTHON_EXE),python3) scripts/mask_diff.py
+MASK_PYTHON = $(or $(PYTHON_EXE),python3)
+MASK_DIFF_RUN = $(MASK_PYTHON) scripts/mask_diff.py
 
 .PHONY: mask-diff mask-diff-fault
 
@@ -17,10 +17,11 @@ mask-diff:
 	$(MASK_DIFF_RUN) $(MASK_BASE_GDS) $(MASK_REVISED_GDS) $(MASK_TOP) $(MASK_REPORT)
 
 # Run the comparison on bad inputs, each of which it must reject
-# The routed repair in eco_demo added buffers, so its base layers differ from the base.
+# The first is a copy of the revised GDS with one box of Activ added.
 mask-diff-fault:
 	@rm -rf $(MASK_FAULT_OUT)
 	@mkdir -p $(MASK_FAULT_OUT)
+	@$(MASK_PYTHON) tests/cases/mask_diff_activ.py $(MASK_REVISED_GDS) $(MASK_FAULT_OUT)/activ.gds
 	@status=0; \
 	run_case() { \
 	    name=$$1; expected=$$2; revised=$$3; top=$$4; \
@@ -35,7 +36,7 @@ mask-diff-fault:
 	        tail -n 3 $(MASK_FAULT_OUT)/$$name.log; status=1; \
 	    fi; \
 	}; \
-	run_case eco_demo "front-end layers changed: Activ.drawing 1/0" $(MASK_FAULT_GDS) $(MASK_TOP); \
+	run_case activ "front-end layers changed: Activ.drawing 1/0" $(MASK_FAULT_OUT)/activ.gds $(MASK_TOP); \
 	run_case missing_gds "missing file" $(MASK_FAULT_OUT)/missing.gds $(MASK_TOP); \
 	run_case missing_top "no cell" $(MASK_BASE_GDS) $(MASK_TOP)_absent; \
 	if [ $$status -ne 0 ]; then exit 1; fi; \

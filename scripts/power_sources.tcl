@@ -1,14 +1,14 @@
 # Supply feed points for sign-off
 
 # This script generates the [power] table at the end of
-# signoff/monreale_dmc.toml and replaces the one there. The chip's TopMetal2
+# signoff/monreale_dmc.common.toml and replaces the one there. The chip's TopMetal2
 # rails feed the block where they cross its TopMetal1 straps, with a VDD rail
 # every chip_rail_pitch um from the die's lower edge and a VSS rail halfway
 # between, as flow/pdn.tcl assumes. The straps are read from a database that
 # holds the grid, and every crossing becomes one feed point.
 
 set pdn_script flow/pdn.tcl
-set config signoff/monreale_dmc.toml
+set config signoff/monreale_dmc.common.toml
 if {![info exists ::env(SOURCES_DB)]} {
     puts "power_sources: set SOURCES_DB to a database with the power grid"
     exit 1
