@@ -137,3 +137,28 @@ checks on the same base, with release 1.3's figures, and failed only
 ``shift_copy[15]``) have +2.561 ns of setup at the slow corner and +0.104 ns
 of hold at the fast one. The 850 endpoints behind every touched net moved by
 at most 15 ps: setup +1.882 to +1.867 ns, hold +0.087 to +0.091 ns.
+
+Clean checkout and CI
+---------------------
+
+A clean clone of 346894d built the base from synthesis on 6 threads in
+49 minutes, beside other runs, and ``make base-digest`` found it equal to
+release 1.3 (run 37). After pulling 8478b4a, ``make signoff`` in that clone
+(run 38) built the revision-2 synthesis, the stage and the GDS again, with
+the same six moved nets and the same database as run 34, and ended
+``SIGNOFF PASS`` for revision 2. Two of the project's own checks failed
+there, and both were fixed:
+
+- ``make integrator-rails`` read the feed points from
+  signoff/monreale_dmc.toml, which had lost its ``[power]`` table to the
+  shared file signoff/monreale_dmc.common.toml (``VDD vias differ from the
+  sign-off feed points (0 points without a via, 126 vias without a point)``).
+  It and scripts/power_sources.tcl now read the shared file.
+- ``make mask-diff-fault`` took its bad input from the flow variant
+  ``eco_demo``, which a clean build does not hold (``missing file
+  .../eco_demo/6_final.gds``). It now adds an Activ box to a copy of the
+  revised GDS (tests/cases/mask_diff_activ.py).
+
+CI (``.ci/run``) in a clean clone of 50d91f3 failed in the four-state check,
+which still expected revision 1's identity (``ERROR clk cycle 74: ID reads
+444d0502``). The check now expects 0x02.

@@ -325,19 +325,19 @@ test.
 
 | Document | Content |
 |---|---|
-| doc/interface.rst | ports, pixel format, correction arithmetic, tables, registers, resets |
-| doc/plan.rst | units, pipeline, internal interfaces, clocks, budgets, floorplan |
+| doc/interface.rst | ports, pixel format, correction arithmetic, tables, registers, resets (revision 2) |
+| doc/plan.rst | units, pipeline, internal interfaces, clocks, budgets, floorplan, spare cells, revision 2 |
 | doc/design_review.rst | faults found in the plan, their fixes and the tests that cover them |
 | doc/verification.rst | testbench runs, coverage, mutants, own checks and what is not covered |
 | doc/integration.rst | what the chip provides and expects around the block |
-| runs/ | run table, records of the runs that decided something, the read-port report, worst paths by class, lane cells, integration figures, Liberty revisions, wire-estimate correlation, slew and net lengths, clock power split, clock arrivals by group, spare cells, the routed repair stage on a raised margin |
+| runs/ | run table, records of the runs that decided something, the read-port report, worst paths by class, lane cells, integration figures, Liberty revisions, wire-estimate correlation, slew and net lengths, clock power split, clock arrivals by group, spare cells, the routed repair stage on a raised margin, and revision 2's mask comparison, rerouted nets and endpoint slack |
 | views/ | the committed hand-off views (abstract, timing models, SDCs, scan chains) |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator,
-Icarus Verilog, KLayout, ImageMagick (for the layout picture only) and the
+Icarus Verilog, KLayout, GNU patch, ImageMagick (for the layout picture only) and the
 IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 
 ## Use
