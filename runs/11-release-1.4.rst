@@ -161,4 +161,34 @@ there, and both were fixed:
 
 CI (``.ci/run``) in a clean clone of 50d91f3 failed in the four-state check,
 which still expected revision 1's identity (``ERROR clk cycle 74: ID reads
-444d0502``). The check now expects 0x02.
+444d0502``). The check now expects 0x02, and CI passed in a clean clone of
+094ab99 in 26 minutes, beside run 39.
+
+After pulling 094ab99, ``make signoff`` in the same clone (run 39) ran every
+step again in 70 minutes: ``SIGNOFF PASS`` for revision 2 (32 checks) and for
+release 1.3 with its own configuration (30 checks), and every own check,
+fault case and report passing, ``bench-rev2-mutants`` included (9 of 9).
+Every report that it wrote under runs/ equals the committed one, apart from
+the GDS digests and the run time in the header of runs/mask_diff.txt, since
+a GDS carries its write time. Both sign-offs catch 29 of 30 drawn mutants,
+and the survivor is in both the known one, the inverted clock of
+register-file entry 7 (doc/verification.rst).
+
+Release
+-------
+
+``signoff run signoff/monreale_dmc.toml --release`` at 0023a5a, on run 39's
+build (run 40), ended ``SIGNOFF PASS`` as a release, 32 checks, nothing left
+out, ``record`` 17 of 17, in 15 minutes 37 s. Sign-off noted that the kit's
+extra rules were not run (over 10,000 cells) and that density was not
+checked.
+
+What was not run or stays open:
+
+- Metal5 changes on two signal nets (above). Holding it exactly would need
+  another source for bit 2 of the beat count, which the base lacks.
+- Six signal nets next to the patch were moved by the router.
+- Sign-off's mutant draw has no mutant in the new logic. The nine of
+  ``make bench-rev2-mutants`` cover it, and one of them, the clear that wins
+  over an event, is caught only by the status checker inside the design.
+- No second change has been tried on the 612 spares that are left.

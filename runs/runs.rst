@@ -428,3 +428,36 @@ beside this table give the tool's lines and the causes.
      - 43,237
      - 725,045
      - 11-release-1.4.rst
+   * - 38
+     - revision 2 (8478b4a)
+     - clean checkout, ``make signoff``: SIGNOFF PASS, two own checks failed
+     - +0.941
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 43,237
+     - 725,045
+     - 11-release-1.4.rst
+   * - 39
+     - revision 2 (094ab99)
+     - clean checkout, ``make signoff``: SIGNOFF PASS for revision 2 and release 1.3, every own check passing
+     - +0.941
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 43,237
+     - 725,045
+     - 11-release-1.4.rst
+   * - 40
+     - revision 2 (0023a5a)
+     - ``signoff run --release`` on run 39
+     - +0.941
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 43,237
+     - 725,045
+     - 11-release-1.4.rst

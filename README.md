@@ -14,7 +14,11 @@ at 106 MHz with six SRAM macros.
 **Status: release 1.4, revision 2, signed off.** Release 1.4 is revision 2
 of the block (`ID[7:0]` 0x02), which adds the status bit `SHORT_LINE`
 (`STATUS[5]`), made in the metal layers of release 1.3 on 12 of its spare
-cells. Its release commit and runs are given in runs/11-release-1.4.rst. Its
+cells. Release 1.4 is commit 0023a5a, at which its release run ran (run 40);
+the commits after it add records only. A clean checkout ran `make signoff`
+to `SIGNOFF PASS` for revision 2 and for release 1.3, with every own check
+passing (run 39), and `signoff run signoff/monreale_dmc.toml --release` then
+ended `SIGNOFF PASS` as a release (runs/11-release-1.4.rst). Its
 base layers are release 1.3's, which the same commit builds from the
 revision-1 sources (eco/revision2.patch undone) and holds to release 1.3's
 digest (`make base-digest`). Release 1.3 is commit 3155504, release 1.2
@@ -79,6 +83,9 @@ from sign-off of the base with signoff/monreale_dmc_1_3.toml.
 | Power on the workload, typ_1p20V_25C, mW | 1.4 | 1.3 |
 |---|---|---|
 | clock network | 5.972 | 5.970 |
+| registers | 8.223 | 8.224 |
+| combinational logic | 2.655 | 2.654 |
+| SRAM macros | 1.364 | 1.364 |
 | total (goal at most 21.2) | 18.215 | 18.213 |
 
 | Scan chains | 1.4 | 1.3 |
@@ -359,8 +366,8 @@ IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 | `make spare-report` | the spare cells by kind and area, their ties, supplies and `dont_touch`, the used spares and their nets, and each flip-flop's distance to the nearest cluster (runs/spares.txt) |
 | `make picture`, `make unit-picture` | the routed layout and the placement by unit, as PNG under runs/ |
 
-`make ci` is what CI runs (.ci/run), in about 18 minutes. `make signoff`
-takes about 70 minutes from a clean checkout, with the flow on 6 threads (run
-29: 43 minutes to the views beside a CI run, 29 for sign-off and the own
-checks). `build/` is a work folder and is not
-committed.
+`make ci` is what CI runs (.ci/run), in about 20 minutes (26 minutes beside
+run 39). `make signoff` takes about two hours from a clean checkout, with the
+flow on 6 threads: the base took 49 minutes in run 37, and the synthesis of
+revision 2, the stage, the views, both sign-offs and the own checks 70
+minutes in run 39. `build/` is a work folder and is not committed.
