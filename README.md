@@ -366,8 +366,8 @@ IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 | `make spare-report` | the spare cells by kind and area, their ties, supplies and `dont_touch`, the used spares and their nets, and each flip-flop's distance to the nearest cluster (runs/spares.txt) |
 | `make picture`, `make unit-picture` | the routed layout and the placement by unit, as PNG under runs/ |
 
-`make ci` is what CI runs (.ci/run), in about 20 minutes (26 minutes beside
-run 39). `make signoff` takes about two hours from a clean checkout, with the
+`make ci` is what CI runs (.ci/run), in about 25 minutes (24 min 53 s alone
+on 0026de7). `make signoff` takes about two hours from a clean checkout, with the
 flow on 6 threads: the base took 49 minutes in run 37, and the synthesis of
 revision 2, the stage, the views, both sign-offs and the own checks 70
 minutes in run 39. `build/` is a work folder and is not committed.
