@@ -45,8 +45,8 @@ set core_outside [at_mean_arrival clk]
 set register_outside [at_mean_arrival s_axil_aclk]
 
 # Tester budgets
-# The tester drives every input within tester_input after a rising clock edge
-# and strobes every output tester_output before the next one.
+# The tester drives every input within tester_input after the mean clock
+# arrival and strobes every output tester_output before the next one.
 set tester_input 10.0
 set tester_output 10.0
 

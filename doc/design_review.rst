@@ -10,7 +10,10 @@ come from the review of the spare cells of release 1.3, which checked each
 of the five changes that the spares are sized for against the clusters as
 placed. Rows DR-20 to DR-25 come from the review of revision 2, which read
 the interface change and the patch plan and worked the patch's functions
-against the RTL for every input value.
+against the RTL for every input value. Rows DR-26 to DR-35 come from the
+review of the scan capture procedure of release 1.5, which read the procedure
+and the plan for mode ``capture`` before its first timing run and worked
+each rule against the revision-2 netlist.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +267,92 @@ against the RTL for every input value.
      - An event happens in the cycle in which its beat is accepted.
      - ``short_line`` (a clear swept across a two-beat line), the status
        checker of ``make bench``
+   * - DR-26
+     - With the tester changing a reset pin at the mean clock arrival, each
+       pin reaches its synchronizer's first stage through one input buffer,
+       and that flip-flop is clocked 0.11 ns late, so hold in ``capture``
+       misses by 16 ps at fast_1p32V_m40C on ``u_core_reset`` and
+       ``u_reg_reset``.
+     - high
+     - Each pin's branch into its first stage runs through a spare buffer in
+       the metal layers of revision 2 (``eco/capture.tcl``). The bypass
+       branch keeps its wire.
+     - sign-off ``slack`` in mode ``capture``; ``make path-classes``, class
+       "capture, reset pins to synchronizers"
+   * - DR-27
+     - The input window counted from "a rising clock edge", while the
+       constraints count from the mean clock arrival at the registers, so a
+       tester reading the text at the pins would break hold on most inputs.
+     - medium
+     - The window and the strobe count from the mean arrival of each clock at
+       the registers, whose values doc/integration.rst gives.
+     - sign-off ``sdc`` and ``slack`` in ``capture``, whose budgets count from
+       the mean arrival
+   * - DR-28
+     - Every sign-off mode holds ``scan_en`` by case analysis, so no check
+       times its fall against the last load edge or its rise against the
+       capture edge at the scan and clock-gate test enables.
+     - medium
+     - ``make path-classes`` times ``scan_en`` as a tester input in a session
+       of its own from the capture constraints, and fails on a negative
+       slack.
+     - ``make path-classes`` (session ``scan_enable``),
+       ``make path-classes-fault`` (a scan enable 39 ns late)
+   * - DR-29
+     - Load and unload write the tables at random, and the text said that
+       the tables keep their contents; leaving test mode was not described,
+       so the core could start from a chain state.
+     - medium
+     - The interface says that tables are loaded again after a test and
+       gives the sequence for leaving test mode.
+     - text only; no simulation leaves test mode
+   * - DR-30
+     - The SRAM rule did not name the flip-flops whose capture depends on
+       read data, nor say that scan does not test the macros or the logic
+       in front of them.
+     - medium
+     - The interface lists the 430 flip-flops by unit and names the
+       functional table test that covers the macros.
+     - ``make path-classes``, class "capture, SRAM read to capture" (its
+       endpoint count); ``make scan-capture``, which compares those
+       flip-flops against a reference given the same SRAM history
+   * - DR-31
+     - The integration notes named two hand-off SDCs, stated the clock pin
+       skew and the reset bound for function only, and described shift
+       alone.
+     - medium
+     - The capture SDC is a hand-off view compared by sign-off, and the notes
+       give the capture procedure, the pins' states and chip-level timing.
+     - sign-off ``rebuilt``; ``make sdc-readback`` in mode ``capture``
+   * - DR-32
+     - The outputs were said to show the applied inputs in the capture
+       cycle, but no path runs from an input to an output.
+     - low
+     - Every output comes from a flip-flop and shows the loaded state.
+     - text only
+   * - DR-33
+     - The reset text said that the pins act at once in ``test_mode`` and
+       that each pin reaches only its own domain, while ``s_axil_aresetn``
+       also reaches the table engine and ``STATUS`` in the core domain.
+     - low
+     - Each pin acts at the next rising edge; the cross-domain reach is
+       named in the interface, the capture constraints and the crossing
+       entry.
+     - ``make scan-capture``, pattern with ``s_axil_aresetn`` low
+   * - DR-34
+     - ``test_mode`` is held by case analysis in every mode, and switching
+       it can pulse both resets through the bypass.
+     - low
+     - ``test_mode`` changes only with both clocks stopped low, 40 ns before
+       the next edge.
+     - ``make scan-capture``, which raises ``test_mode`` with the clocks
+       stopped
+   * - DR-35
+     - The clocks rule said that the domains launch and capture at the same
+       edge pair in test as in function, but ``s_axil_aclk`` runs at half
+       the rate in function.
+     - low
+     - Both domains capture at the same edge in test, so every path between
+       them is a single-cycle path of 40 ns.
+     - sign-off ``slack`` in ``capture``; ``make path-classes``, classes
+       "capture, clk to s_axil_aclk" and back

@@ -390,8 +390,9 @@ Each reset is synchronized to its own clock on both edges by two flip-flops,
 and the logic takes it at the next edge. The reset therefore takes effect at
 the third rising edge of its clock after the pin falls, and the third rising
 edge after the pin rises is the first at which the logic works again. Both clocks must run while either
-reset is low. In ``test_mode`` the synchronizers are bypassed and the pins
-act at once.
+reset is low. In ``test_mode`` the synchronizers are bypassed, and each pin
+acts at the next rising clock edge (Test, below). The minimum low times
+below apply in function.
 
 =====================  ========================  ==============================================
 Reset                  Minimum low time          Clears
@@ -422,3 +423,86 @@ core holds, and the next TUSER beat copies the reset values.
 
 Both resets together give a block with empty pipelines, a line count that is
 unknown until the first TUSER, reset register values and unchanged tables.
+
+Test
+----
+
+The block has full scan: every flip-flop but the unused spares sits on one of
+eight chains (doc/integration.rst, Scan). A stuck-at pattern is applied in
+three steps, load, capture and unload, and the unload of one pattern is the
+load of the next. The tester keeps to the following rules.
+
+==================  ===========================  ===========================  ===========================
+Pin                 Load and unload (``shift``)  Capture cycle (``capture``)  Changes
+==================  ===========================  ===========================  ===========================
+``test_mode``       1                            1                            only with both clocks
+                                                                              stopped low
+``scan_en``         1                            0                            in the input window
+``clk``,            one pulse a cycle            one pulse                    both pins together
+``s_axil_aclk``
+``rst_n``,          1                            1 or 0, as the pattern       in the input window
+``s_axil_aresetn``                               gives
+``scan_in``         chain data                   don't care                   in the input window
+other inputs        held                         as the pattern gives         in the input window
+outputs             ``scan_out`` strobed         strobed                      strobed 10 ns before the
+                                                                              next clock arrival
+==================  ===========================  ===========================  ===========================
+
+- Clocks. A tester cycle is 40 ns (25 MHz). Both clock pins carry the same
+  waveform in every cycle of load, capture and unload: rising at 0 and
+  falling at 20 ns, with the rising edges at most 0.10 ns apart at the pins.
+  No cycle pulses one clock alone. Both domains capture at the same edge, so
+  every path between them is a single-cycle path of 40 ns.
+- Input window. Every input, ``scan_en`` and both resets included, changes
+  only between 0 and 10 ns after the mean arrival of its clock at the
+  block's registers, and holds until the next window (doc/integration.rst,
+  Clocks, gives the arrivals). Every output is strobed 10 ns before the next
+  such arrival. ``scan_en`` falls in the window after the last load edge and
+  rises in the window after the capture edge.
+- Resets. In ``test_mode`` the synchronizers are bypassed, and each pin acts
+  at the next rising clock edge, with no minimum low time. A pin low in the
+  capture cycle makes every flip-flop that its reset clears take its reset
+  value at the capture edge, and a pin high leaves them to their functional
+  next state. ``s_axil_aresetn`` also reaches the table engine and
+  ``STATUS`` in the core domain. No flip-flop has an asynchronous reset, so
+  assertion and release of a reset are the same setup and hold at the
+  flip-flops' data pins, timed in mode ``capture`` from the input window. The
+  synchronizers' first stages capture the pins as well. Both pins are high
+  throughout load and unload.
+- Clock gates. Each clock gate is open in load and unload, since
+  ``scan_en`` is its test enable. In the capture cycle a gate passes the
+  capture edge only if its functional enable, computed from the loaded
+  state, is 1, and flip-flops behind a closed gate keep their loaded value.
+- Outputs. Every output comes from a flip-flop, so in the capture cycle the
+  outputs show the loaded state.
+- SRAMs. The six macros are clocked on ``clk`` in every cycle and are read or
+  written as the state then in the flip-flops selects: in load and unload by
+  the bits passing through the chains, in the capture cycle by the pattern.
+  The tester sets neither their contents nor their read data. The read data
+  at the capture edge are those of the access at the last load edge. They
+  reach only the 430 flip-flops below, which a test generator must treat as
+  unknown in the capture cycle, with each macro as a black box. Scan does not
+  test the macros nor the logic that only feeds their inputs. Those are
+  tested in function, by writing and reading back every word of the tables
+  over the AXI4-Lite port.
+
+  ==============================================  =========================================
+  Unit                                            Flip-flops that capture macro read data
+  ==============================================  =========================================
+  ``u_lane0``, ``u_lane1``                        ``r3_profile``, ``r3_gain``
+  ``u_sequencer``                                 ``row_capture``, ``grid_capture``
+  ``u_axil``                                      the six ``u_engine.u_capture_*`` banks
+  ==============================================  =========================================
+
+- Tables. Load and unload write the macros at random, so every table must be
+  loaded again after a test.
+- Entering and leaving test. ``test_mode`` changes only while both clocks are
+  stopped low, at least 40 ns before the next rising edge. Its own path is
+  not timed, and the bypass can pulse both resets while it switches. To leave
+  test, hold both reset pins low with ``scan_en`` low for two pulses of both
+  clocks, which clears every reset flip-flop and both synchronizer stages.
+  Then stop both clocks low, lower ``test_mode``, and keep both resets low for
+  their minimum time with both clocks running.
+
+Mode ``shift`` of the constraints times load and unload, and mode
+``capture`` the capture cycle (doc/plan.rst, Clocks and modes).

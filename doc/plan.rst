@@ -243,12 +243,12 @@ domain's setup window. In ``test_mode`` the synchronizer is bypassed.
 Clocks and modes
 ----------------
 
-==================  ====================  ===================  ==================
-SDC clock           Source                Mode ``func``        Mode ``shift``
-==================  ====================  ===================  ==================
-``clk``             port ``clk``          9.43 ns (106 MHz)    40 ns (25 MHz)
-``s_axil_aclk``     port ``s_axil_aclk``  18.86 ns (53 MHz)    40 ns (25 MHz)
-==================  ====================  ===================  ==================
+==================  ====================  ===================  ==================  ==================
+SDC clock           Source                Mode ``func``        Mode ``shift``      Mode ``capture``
+==================  ====================  ===================  ==================  ==================
+``clk``             port ``clk``          9.43 ns (106 MHz)    40 ns (25 MHz)      40 ns (25 MHz)
+``s_axil_aclk``     port ``s_axil_aclk``  18.86 ns (53 MHz)    40 ns (25 MHz)      40 ns (25 MHz)
+==================  ====================  ===================  ==================  ==================
 
 The chip divides ``s_axil_aclk`` from the source of ``clk``, and every rising
 edge of ``s_axil_aclk`` meets a rising edge of ``clk`` at the block's pins.
@@ -257,7 +257,39 @@ leave between the two pins is carried as inter-clock uncertainty on top of
 280 ps (setup) and 50 ps (hold), and doc/integration.rst states it.
 
 Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds
-both at 1, and the tester drives both clock pins at 25 MHz. Full scan
+both at 1, and the tester drives both clock pins at 25 MHz. Mode ``capture``
+holds ``test_mode`` at 1 and ``scan_en`` at 0 and times the capture cycle of
+the test procedure (doc/interface.rst, Test): both clock pins pulse once
+together at 25 MHz, every input, both resets included, changes within 10 ns
+after the rising edge, and every output is strobed 10 ns before the next.
+The capture cycle is the functional logic clocked at 40 ns, with three
+differences from ``func``:
+
+- The resets come from the pins through the ``test_mode`` bypass, so the
+  reset nets are data paths from two ports to the data pins of every
+  flip-flop with a reset and to the synchronizers' first stages, with setup
+  and hold. Since every reset is synchronous, they are the whole of the reset
+  timing in test; there is no recovery or removal arc.
+- The clock gates run on their functional enables, as in ``func``, with
+  their gating checks at 40 ns.
+- Both clocks pulse in the same cycle, so the paths between the domains are
+  timed, as in ``func``, with the 0.10 ns pin allowance on top of the
+  uncertainty. No clock group or false path separates them.
+
+``scan_en`` is held by case analysis in every mode of sign-off. Its own
+network, from the pin to every scan enable and clock-gate test enable, is
+timed by ``make path-classes`` in a session of its own from the capture
+constraints with ``scan_en`` budgeted like any other tester input. The one
+input delay checks its fall for hold at the last load edge and for setup at
+the capture edge, and its rise for hold at the capture edge, and a negative
+slack fails the target.
+
+The reset pins reach the synchronizers' first stages through one input
+buffer each, and those flip-flops are clocked 0.11 ns after the mean
+arrival, so with the tester's reset changing at the mean arrival they missed
+hold by 16 ps at fast_1p32V_m40C. Release 1.5 delays each of the two branches
+through a spare buffer, in the metal layers of revision 2 (Capture fix,
+below). Full scan
 replaces every flip-flop. Seven chains hold the ``clk`` flip-flops and one
 holds the ``s_axil_aclk`` flip-flops, so no chain changes clock and no
 lockup latch is needed. Clock gates are ``sg13g2_slgcp_1`` cells behind

@@ -28,7 +28,7 @@ views-build:
 # Hand-off constraints of each mode
 .PHONY: handoff-sdc scan-chains
 handoff-sdc:
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  HANDOFF_MODE=$$mode VIEWS_OUT=$(VIEWS_OUT) VIEWS_ODB=$(VIEWS_ODB) \
 	  openroad -no_init -no_splash -threads 4 -exit flow/handoff_sdc.tcl > $(VIEWS_OUT)/work/$$mode.log 2>&1 || \
 	  { tail -n 20 $(VIEWS_OUT)/work/$$mode.log; exit 1; }; \

@@ -165,7 +165,8 @@ PATH_CLASSES_SIGNOFF ?= build/signoff/monreale_dmc/report.json
 PATH_CLASSES_OUT ?= $(CHECKS_OUT)/path_classes
 PATH_CLASSES_REPORT ?= runs/paths.txt
 PATH_CLASSES_THREADS ?= 2
-PATH_CLASSES_SESSIONS = func/slow_1p08V_125C func/fast_1p32V_m40C shift/slow_1p08V_125C shift/fast_1p32V_m40C
+PATH_CLASSES_SESSIONS = func/slow_1p08V_125C func/fast_1p32V_m40C shift/slow_1p08V_125C shift/fast_1p32V_m40C \
+    capture/slow_1p08V_125C capture/fast_1p32V_m40C scan_enable/slow_1p08V_125C scan_enable/fast_1p32V_m40C
 PATH_CLASSES_ENV = PATH_CLASSES_DB=$(PATH_CLASSES_DB) PATH_CLASSES_SPEF=$(PATH_CLASSES_SPEF) \
     PATH_CLASSES_SIGNOFF=$(PATH_CLASSES_SIGNOFF) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 
@@ -206,7 +207,16 @@ path-classes-fault:
 	    { echo "path-classes-fault: '$$fault' was not reported (log $(CHECKS_OUT)/path_classes_fault/check.log)"; exit 1; }; \
 	done
 	@grep -E 'matches no|FAIL' $(CHECKS_OUT)/path_classes_fault/check.log | cut -c 1-160
-	@echo "path-classes-fault: both empty classes and the setup disagreement were caught"
+	@echo "path-classes-fault: running scan_enable slow_1p08V_125C with tests/cases/path_classes_late_scan_en.sdc"
+	@if $(PATH_CLASSES_ENV) PATH_CLASSES_OUT=$(CHECKS_OUT)/path_classes_fault PATH_CLASSES_MODE=scan_enable \
+	    PATH_CLASSES_SDC_CASE=tests/cases/path_classes_late_scan_en.sdc \
+	    openroad -no_init -no_splash -threads $(PATH_CLASSES_THREADS) -exit scripts/path_classes.tcl > $(CHECKS_OUT)/path_classes_fault/scan_enable.log 2>&1; then \
+	    echo "path-classes-fault: the session passed a scan enable that arrives after the capture edge"; exit 1; \
+	fi
+	@grep -q 'class "scan enable to scan and test enables" misses setup' $(CHECKS_OUT)/path_classes_fault/scan_enable.log || \
+	    { echo "path-classes-fault: the late scan enable was not reported (log $(CHECKS_OUT)/path_classes_fault/scan_enable.log)"; exit 1; }
+	@grep -E 'FAIL' $(CHECKS_OUT)/path_classes_fault/scan_enable.log | cut -c 1-160
+	@echo "path-classes-fault: both empty classes, the setup disagreement and the late scan enable were caught"
 
 # Hand-off constraints read back on the hand-off netlist
 # Each mode is timed at both corners, once on the views' parasitics and once on
@@ -237,7 +247,7 @@ sdc_readback = READBACK_MODE=$(1) READBACK_CORNER=$(2) READBACK_PARASITICS=$(3) 
 sdc-readback:
 	@mkdir -p $(SDC_READBACK_OUT)
 	@status=0; \
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  for corner in slow fast; do \
 	    signoff_corner=$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ); \
 	    for parasitics in views signoff; do \
@@ -252,7 +262,7 @@ sdc-readback:
 	  done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "sdc-readback: FAIL"; exit 1; fi; \
-	echo "sdc-readback: PASS, 8 runs"
+	echo "sdc-readback: PASS, 12 runs"
 
 # Rename one port in a copy of the functional hand-off SDC, which the read-back must reject
 sdc-readback-fault:

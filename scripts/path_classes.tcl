@@ -23,6 +23,10 @@ set sessions {
     func fast_1p32V_m40C
     shift slow_1p08V_125C
     shift fast_1p32V_m40C
+    capture slow_1p08V_125C
+    capture fast_1p32V_m40C
+    scan_enable slow_1p08V_125C
+    scan_enable fast_1p32V_m40C
 }
 
 if {$step eq "table"} {
@@ -45,6 +49,9 @@ if {$step eq "table"} {
             switch -- [lindex $fields 0] {
                 input {
                     set input([lindex $fields 1]) [lindex $fields 2]
+                }
+                resets {
+                    set resets($mode,$corner) [lrange $fields 1 end]
                 }
                 worst {
                     lassign $fields - side ours theirs
@@ -80,10 +87,14 @@ if {$step eq "table"} {
     puts $channel "Sign-off:    $input(signoff)"
     puts $channel "Libraries:   the kit's standard cells (sg13g2_stdcell revision 0.1.4) and 1024x32 SRAM, the flow's 512x64 SRAM"
     puts $channel "Timing:      constraints/MODE.sdc, SCAN_ENABLE_FREE 0, propagated clocks, OCV, one session per mode and corner"
+    puts $channel "             scan_enable: constraints/capture.sdc with CAPTURE_SCAN_ENABLE_FREE 1, scan_en timed as a tester input"
     puts $channel ""
     puts $channel "Worst slack against sign-off (ns)"
     puts $channel [format "  %-6s %-17s %-6s %12s %12s %10s" Mode Corner Check "This report" Sign-off Difference]
     foreach {mode corner} $sessions {
+        if {$mode eq "scan_enable"} {
+            continue
+        }
         foreach side {max min} check {setup hold} {
             lassign $agreement($mode,$corner,$side) ours theirs
             set difference none
@@ -98,6 +109,8 @@ if {$step eq "table"} {
         func slow_1p08V_125C max "Five worst setup paths, func, slow_1p08V_125C"
         func fast_1p32V_m40C min "Five worst hold paths, func, fast_1p32V_m40C"
         shift fast_1p32V_m40C min "Five worst hold paths, shift, fast_1p32V_m40C"
+        capture slow_1p08V_125C max "Five worst setup paths, capture, slow_1p08V_125C"
+        capture fast_1p32V_m40C min "Five worst hold paths, capture, fast_1p32V_m40C"
     } {
         puts $channel ""
         puts $channel $title
@@ -115,6 +128,12 @@ if {$step eq "table"} {
         set hold_fast [lindex $result($name,fast_1p32V_m40C,min) 0]
         set count [lindex $result($name,slow_1p08V_125C,max) 3]
         puts $channel [format "  %-36s %-6s %+9.3f %+9.3f %+9.3f %9d" $name $class_mode($name) $setup $hold_slow $hold_fast $count]
+    }
+    puts $channel ""
+    puts $channel "Asynchronous reset pins (recovery and removal)"
+    foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
+        lassign $resets(capture,$corner) pins tied checks
+        puts $channel "  capture $corner: $pins RESET_B pins, $tied of them on tie-high cells, $checks recovery or removal checks"
     }
     foreach corner {slow_1p08V_125C fast_1p32V_m40C} side {max min} title {
         "Worst setup path of each class, slow_1p08V_125C"
@@ -180,6 +199,23 @@ set classes {
     {"s_axil_aclk to clk" func {{clock s_axil_aclk}} {} {{clock clk}}}
     {"scan hops" shift {} {} {{pins {.} {^SCD$}}}}
     {"scan out" shift {} {} {{ports {scan_out*}}}}
+    {"capture, every path" capture {} {} {}}
+    {"capture, reset rst_n through the bypass" capture {{ports rst_n}} {} {}}
+    {"capture, reset s_axil_aresetn through the bypass" capture {{ports s_axil_aresetn}} {} {}}
+    {"capture, reset pins to synchronizers" capture {{ports {rst_n s_axil_aresetn}}} {}
+        {{pins {^u_(core|reg)_reset\.stage1} {^D$}}}}
+    {"capture, clock gate enables" capture {} {} {{pins {.} {^GATE$}}}}
+    {"capture, SRAM inputs" capture {} {} {{pins {\.u_macro$} {^A_(ADDR|DIN|BM|MEN|WEN|REN)}}}}
+    {"capture, SRAM read to capture" capture {{cells {\.u_macro$}}} {} {}}
+    {"capture, clk to s_axil_aclk" capture {{clock clk}} {} {{clock s_axil_aclk}}}
+    {"capture, s_axil_aclk to clk" capture {{clock s_axil_aclk}} {} {{clock clk}}}
+    {"capture, tester inputs" capture
+        {{ports {s_axis_* s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid
+                 s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready scan_in*}}} {} {}}
+    {"capture, tester outputs" capture {} {}
+        {{ports {m_axis_* s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid
+                 s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid scan_out*}}}}
+    {"scan enable to scan and test enables" scan_enable {{ports scan_en}} {} {}}
 }
 if {$case ne ""} {
     puts "$label adding classes from $case"
@@ -200,7 +236,14 @@ set libraries [list \
     $pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_$macro_corner.lib \
     $flow/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$macro_corner.lib]
 set spef $parasitics/$corner.spef
-set sdc constraints/$mode.sdc
+set sdc_mode $mode
+set ::env(CAPTURE_SCAN_ENABLE_FREE) 0
+if {$mode eq "scan_enable"} {
+    set sdc_mode capture
+    set ::env(CAPTURE_SCAN_ENABLE_FREE) 1
+    set signoff ""
+}
+set sdc constraints/$sdc_mode.sdc
 foreach file [concat $libraries [list $database $spef $sdc]] {
     if {![file isfile $file]} {
         fail "missing file $file"
@@ -253,6 +296,11 @@ set ::SCAN_ENABLE_FREE 0
 set ::env(SCAN_ENABLE_FREE) 0
 puts "$label reading $sdc"
 source $sdc
+set sdc_case [setting PATH_CLASSES_SDC_CASE ""]
+if {$sdc_case ne ""} {
+    puts "$label adding constraints from $sdc_case"
+    source $sdc_case
+}
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
@@ -309,6 +357,40 @@ foreach side {max min} {
     }
 }
 
+# Count the asynchronous reset pins
+# Every flip-flop takes its reset at the data pin, so each RESET_B should sit on a
+# tie-high cell and the timer should find no recovery or removal check.
+if {$mode eq "capture"} {
+    set reset_pins 0
+    set reset_tied 0
+    foreach instance [$block getInsts] {
+        set iterm [$instance findITerm RESET_B]
+        if {$iterm eq "NULL" || ![[$instance getMaster] isSequential]} {
+            continue
+        }
+        incr reset_pins
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+                incr reset_tied
+            }
+        }
+    }
+    set reset_checks 0
+    foreach side {max min} {
+        foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+            if {[regexp {/(RESET_B|SET_B)$} [get_full_name [get_property $path endpoint]]]} {
+                incr reset_checks
+            }
+        }
+    }
+    puts "$label $reset_pins RESET_B pins, $reset_tied on tie-high cells, $reset_checks recovery or removal checks"
+    puts $results [join [list resets $reset_pins $reset_tied $reset_checks] \t]
+}
+
 # Find the objects of a class
 # Patterns are matched without the escapes that the database keeps in front
 # of brackets.
@@ -316,7 +398,7 @@ set register_names {}
 set registers {}
 foreach instance [$block getInsts] {
     set master [$instance getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
+    if {[$master isSequential] || [$master isBlock] || [string match *gcp* [$master getName]]} {
         lappend register_names [string map {\\ {}} [$instance getName]]
         lappend registers [$instance getName]
     }
@@ -401,6 +483,9 @@ foreach class $classes {
         puts $results [join [list class $side $name $slack [get_full_name [get_property $worst startpoint]] \
             [get_full_name [get_property $worst endpoint]] [dict size $ends]] \t]
         append line [format " %s %+.3f ns (%d ends)" $check $slack [dict size $ends]]
+        if {$mode eq "scan_enable" && $slack < 0} {
+            lappend errors [format "class \"%s\" misses %s by %.3f ns, which no sign-off mode times" $name $check [expr {-$slack}]]
+        }
     }
     puts $line
 }

@@ -11,9 +11,15 @@ SLEW_REPORT_RUN = openroad -no_init -no_splash -threads 4 -exit scripts/slew_rep
 
 .PHONY: slew-report slew-report-fault
 
-# Report the worst slews and the longest nets at one corner
+# Report the worst slews and the longest nets at one corner, in func and in capture
+# Capture drives the reset nets from the pins through the test_mode bypass.
+SLEW_CAPTURE_REPORT ?= runs/slew_report_capture.txt
+
 slew-report:
 	SLEW_ODB=$(SLEW_ODB) SLEW_SPEF=$(SLEW_SPEF) SLEW_REPORT=$(SLEW_REPORT) SLEW_CORNER=$(SLEW_CORNER) \
+	$(SLEW_REPORT_RUN)
+	SLEW_ODB=$(SLEW_ODB) SLEW_SPEF=$(SLEW_SPEF) SLEW_REPORT=$(SLEW_CAPTURE_REPORT) SLEW_CORNER=$(SLEW_CORNER) \
+	SLEW_SDC=constraints/capture.sdc SLEW_MODE=capture SLEW_MODE_CASES="test_mode high, scan_en low" \
 	$(SLEW_REPORT_RUN)
 
 # Run the report on bad inputs, each of which it must reject

@@ -70,6 +70,7 @@ puts "slew-report: reading $spef"
 read_parasitics $spef $divider
 set ::clock_tree_built 1
 set ::env(SCAN_ENABLE_FREE) 0
+set ::env(CAPTURE_SCAN_ENABLE_FREE) 0
 read_sdc $sdc
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
@@ -277,7 +278,7 @@ puts $out "Database:    $database"
 puts $out "Parasitics:  $spef"
 puts $out "Corner:      $corner"
 puts $out "Liberty:     [join $libraries "\n             "]"
-puts $out "Constraints: $sdc, mode func (scan_en held low), clocks propagated"
+puts $out "Constraints: $sdc, mode [setting SLEW_MODE func] ([setting SLEW_MODE_CASES {scan_en held low}]), clocks propagated"
 puts $out ""
 puts $out "The ratio is the slew over its limit at one pin, the worst of rise and fall, as"
 puts $out "report_check_types -max_slew gives them. The first table has one row a net, at its"

@@ -60,6 +60,23 @@ name = ["scan_out*", "m_axis_*", "s_axil_awready", "s_axil_wready", "s_axil_bres
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# Tester budgets in scan capture
+# Only revision 2's configuration has mode capture, so the entries are optional.
+[[timing.port]]
+name = ["scan_in*", "s_axis_*", "s_axil_awaddr*", "s_axil_awvalid", "s_axil_wdata*", "s_axil_wstrb*",
+        "s_axil_wvalid", "s_axil_bready", "s_axil_araddr*", "s_axil_arvalid", "s_axil_rready",
+        "rst_n", "s_axil_aresetn"]
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+optional = true
+
+[[timing.port]]
+name = ["scan_out*", "m_axis_*", "s_axil_awready", "s_axil_wready", "s_axil_bresp*", "s_axil_bvalid",
+        "s_axil_arready", "s_axil_rdata*", "s_axil_rresp*", "s_axil_rvalid"]
+modes = ["capture"]
+output_ns = [0.0, 10.0]
+optional = true
+
 # SRAMs
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
@@ -68,8 +85,9 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # Reset crossings
-# Only func is searched. The test_mode bypass is live in capture alone, which
-# is no timing mode of this block, and shift holds both resets inactive.
+# In func each pin reaches only its synchronizer. Shift holds both resets
+# inactive, and capture, which only revision 2 times, takes them through the
+# test_mode bypass as tester inputs.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
