@@ -11,8 +11,8 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed database into
-build/views/. The abstract, the two timing models, the two hand-off SDCs and
-the scan chain file are also committed under views/, and every whole
+build/views/. The abstract, the two timing models, the three hand-off SDCs
+and the scan chain file are also committed under views/, and every whole
 sign-off run compares them with the ones that it has just built (Liberty
 within 1%). The layout, the netlist and the parasitics are built only.
 
@@ -30,6 +30,7 @@ View                              Content                                     Co
 ``monreale_dmc_fast.spef``        parasitics, minimum RC                      no
 ``monreale_dmc_func.sdc``         functional constraints                      yes
 ``monreale_dmc_shift.sdc``        scan shift constraints                      yes
+``monreale_dmc_capture.sdc``      scan capture constraints                    yes
 ``monreale_dmc_scan_chains.txt``  scan chain order, traced in the layout      yes
 ================================  ==========================================  ==========
 
@@ -51,11 +52,11 @@ Timing models
 Both timing models cover mode ``func`` only. Each is written in an OpenROAD
 session with only its own corner loaded, from the functional constraints
 without port drivers, so that the fast model keeps the fast clock-to-output
-delays. No model of mode ``shift`` is delivered. In shift, time the scan
-ports either against the budgets of the shift SDC (every input within 10 ns
-after the mean clock arrival, every output 10 ns before the next edge, at
-40 ns), or flat with the netlist, the parasitics and
-``monreale_dmc_shift.sdc``.
+delays. No model of mode ``shift`` or ``capture`` is delivered. In test,
+time the ports either against the budgets of the test SDCs (every input,
+the resets included in capture, within 10 ns after the mean clock arrival,
+every output 10 ns before the next, at 40 ns), or flat with the netlist, the
+parasitics and ``monreale_dmc_shift.sdc`` or ``monreale_dmc_capture.sdc``.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -153,7 +154,7 @@ divided from the same source, so that every rising edge of ``s_axil_aclk``
 arrives with a rising edge of ``clk``. The block times every path between the
 two domains as a path between related clocks and has no synchronizer on
 them. The skew between the two clock pins must stay within 100 ps at every
-corner. The block's constraints carry this allowance as inter-clock
+corner, in function and in test. The block's constraints carry this allowance as inter-clock
 uncertainty on top of 280 ps (setup) and 50 ps (hold).
 
 Both clock pins are on the north edge. Both clocks must run while either
@@ -187,9 +188,10 @@ Resets
 ``rst_n`` and ``s_axil_aresetn`` are asynchronous, active low, and are
 synchronized inside the block on both edges. Each must be held low for at
 least 4 cycles of its own clock. The block is usable from the third rising
-edge after release. The chip must keep each reset pin within 4 ns of routing
-delay from its source to the pin's synchronizer, which the block's
-constraints bound.
+edge after release. In function the chip must keep each reset pin within
+4 ns of routing delay from its source to the pin's synchronizer, which the
+block's constraints bound. In test mode the synchronizers are bypassed, and
+the tester drives both pins as data inputs (Scan).
 
 Video timing
 ------------
@@ -331,3 +333,34 @@ earliest, so the order is not the order of placement. The order of
 each chain, from ``scan_in`` to ``scan_out``, is in
 ``monreale_dmc_scan_chains.txt``. It is traced through the scan data pins
 of the layout and matches the stitch.
+
+Capture
+~~~~~~~
+
+A stuck-at pattern is loaded with ``scan_en`` high, captured by one pulse
+on both clock pins with ``scan_en`` low, and unloaded while the next pattern
+loads (doc/interface.rst, Test). In test the chip must drive the block's
+pins as follows:
+
+=========================  =====================  ===========================
+Pin                        Load and unload        Capture cycle
+=========================  =====================  ===========================
+``test_mode``              1                      1
+``scan_en``                1                      0
+``clk``, ``s_axil_aclk``   one pulse a cycle      one pulse, both pins
+``rst_n``,                 1                      as the pattern gives
+``s_axil_aresetn``
+other inputs               held                   as the pattern gives
+=========================  =====================  ===========================
+
+Both clock pins pulse in every cycle with the same 40 ns waveform, within
+100 ps of each other. ``test_mode`` changes only while both clocks are
+stopped low. Every input, ``scan_en`` and both resets included, must change
+between 0 and 10 ns after the mean clock arrival at the registers (Clocks),
+and every output is strobed 10 ns before the next arrival. In capture the
+resets are data inputs, so the chip's route from the tester to each reset pin
+must meet that window with its hold. To time capture at chip level, read the
+netlist, the parasitics and ``monreale_dmc_capture.sdc``, or hold the chip's
+test paths to the same budgets. The SRAM read data are unknown in the capture
+cycle, and load and unload overwrite the tables, which must be loaded again
+after a test.

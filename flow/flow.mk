@@ -7,10 +7,11 @@ FLOW_CONFIG = flow/config.mk
 FLOW_SDC = constraints/func.sdc
 BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/monreale_dmc/base
 REVISION_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/monreale_dmc/rev2
-FLOW_RESULTS = $(REVISION_RESULTS)
+CAPTURE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/monreale_dmc/rev2_capture
+FLOW_RESULTS = $(CAPTURE_RESULTS)
 FLOW_STAMPS = $(BASE_RESULTS)/stamps
 FLOW_STAGES = synth floorplan place check cts grt route eco final
-REVISION_STAGES = revision_synth revision_eco revision_final
+REVISION_STAGES = revision_synth revision_eco revision_final capture_eco capture_final
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(NUM_CORES)
@@ -47,13 +48,17 @@ revision_synth_hash := $(call stage_hash,,Design|Macros|Corners|Synthesis,rtl/*.
 revision_eco_hash := $(call stage_hash,$(final_hash) $(revision_synth_hash),,flow/eco_spares.tcl eco/revision2.tcl,echo $(ECO_TOP_LAYER);)
 revision_final_hash := $(call stage_hash,$(revision_eco_hash),Finishing)
 
+# Capture hold fix in the metal layers of revision 2
+capture_eco_hash := $(call stage_hash,$(revision_final_hash),,flow/eco_spares.tcl eco/capture.tcl,echo $(ECO_TOP_LAYER);)
+capture_final_hash := $(call stage_hash,$(capture_eco_hash),Finishing)
+
 stamp = $(FLOW_STAMPS)/$(1).$($(1)_hash)
 stages_from = $(if $(filter $(1),$(firstword $(2))),$(2),$(call stages_from,$(1),$(wordlist 2,99,$(2))))
 
 # Clear the stamps of a stage and of every stage after it
 clear_stamps = mkdir -p $(FLOW_STAMPS) && rm -f $(foreach stage,$(call stages_from,$(1),$(FLOW_STAGES) $(REVISION_STAGES)),$(FLOW_STAMPS)/$(stage).*)
 
-.PHONY: synth floorplan place cts grt route eco base revision_synth final
+.PHONY: synth floorplan place cts grt route eco base revision_synth revision final
 
 synth: $(call stamp,synth)
 floorplan: $(call stamp,floorplan)
@@ -64,7 +69,8 @@ route: $(call stamp,route)
 eco: $(call stamp,eco)
 base: $(call stamp,final)
 revision_synth: $(call stamp,revision_synth)
-final: $(call stamp,revision_final)
+revision: $(call stamp,revision_final)
+final: $(call stamp,capture_final)
 
 # Rebuild the revision-1 sources
 # The patch is undone on a copy, and every file must then match release 1.3's digest.
@@ -175,6 +181,25 @@ $(call stamp,revision_final): | $(call stamp,revision_eco)
 	$(ORFS) FLOW_VARIANT=rev2 do-finish do-gds
 	touch $@
 
+# Wire the capture hold fix into the spares of revision 2's routed layout
+# The revision-2 synthesis goes beside it, since the fix changes no logic.
+$(call stamp,capture_eco): | $(call stamp,revision_final)
+	$(call clear_stamps,capture_eco)
+	mkdir -p $(CAPTURE_RESULTS)
+	cp $(REVISION_RESULTS)/6_final.odb $(CAPTURE_RESULTS)/eco_base.odb
+	cp $(REVISION_RESULTS)/6_final.sdc $(CAPTURE_RESULTS)/eco_base.sdc
+	cp $(REVISION_RESULTS)/6_final.sdc $(CAPTURE_RESULTS)/5_route.sdc
+	cp $(REVISION_RESULTS)/1_2_yosys.v $(CAPTURE_RESULTS)/1_2_yosys.v
+	$(ORFS) FLOW_VARIANT=rev2_capture run RUN_SCRIPT=$(abspath flow/eco_spares.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_PATCH=$(abspath eco/capture.tcl) ECO_TOP_LAYER=$(ECO_TOP_LAYER) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
+	touch $@
+
+$(call stamp,capture_final): | $(call stamp,capture_eco)
+	$(call clear_stamps,capture_final)
+	rm -f $(CAPTURE_RESULTS)/6_*
+	$(ORFS) FLOW_VARIANT=rev2_capture do-finish do-gds
+	touch $@
+
 # Hold the base to release 1.3
 # The routed database, its DEF and its netlist must equal release 1.3's byte for byte.
 # The GDS carries its write time, so it is compared by its masks instead.
@@ -198,12 +223,15 @@ base-digest-fault: base final
 
 # List the nets that revision 2 routed again
 ECO_NETS_REPORT ?= runs/eco_nets.txt
+ECO_NETS_CAPTURE_REPORT ?= runs/eco_nets_capture.txt
 ECO_NETS_FAULT_OUT = build/checks/eco_nets_fault
 
 .PHONY: eco-nets eco-nets-fault
 eco-nets: final
 	python3 scripts/eco_nets.py $(BASE_RESULTS)/6_final.def $(REVISION_RESULTS)/6_final.def \
 	  $(FLOW_WORK)/reports/ihp-sg13g2/monreale_dmc/rev2/5_4_eco_nets.rpt $(ECO_NETS_REPORT)
+	python3 scripts/eco_nets.py $(REVISION_RESULTS)/6_final.def $(CAPTURE_RESULTS)/6_final.def \
+	  $(FLOW_WORK)/reports/ihp-sg13g2/monreale_dmc/rev2_capture/5_4_eco_nets.rpt $(ECO_NETS_CAPTURE_REPORT)
 
 # Cut the NETS section off a copy of the revised DEF, which the report must reject
 eco-nets-fault: final
@@ -216,20 +244,24 @@ eco-nets-fault: final
 	grep -q 'has no NETS section' $(ECO_NETS_FAULT_OUT)/run.log
 	@echo "eco-nets-fault: the cut DEF was rejected"
 
-# Slack of the endpoints that revision 2 touches, on sign-off's parasitics of each layout
+# Slack of the endpoints that revision 2 and the capture fix touch, on sign-off's
+# parasitics of each layout
 ECO_SLACK_REPORT ?= runs/eco_slack.txt
 ECO_SLACK_OUT = build/eco_slack
-ECO_SLACK_NETS = $(FLOW_WORK)/reports/ihp-sg13g2/monreale_dmc/rev2/5_4_eco_nets.rpt
-ECO_SLACK_RUNS = $(foreach layout,1.3 1.4,$(foreach mode,func shift,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(layout):$(mode):$(corner))))
+ECO_SLACK_STAGE_NETS = $(FLOW_WORK)/reports/ihp-sg13g2/monreale_dmc/rev2/5_4_eco_nets.rpt \
+  $(FLOW_WORK)/reports/ihp-sg13g2/monreale_dmc/rev2_capture/5_4_eco_nets.rpt
+ECO_SLACK_NETS = $(ECO_SLACK_OUT)/nets.rpt
+ECO_SLACK_RUNS = $(foreach layout,1.3 1.5,$(foreach mode,func shift,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(layout):$(mode):$(corner))))
 
 .PHONY: eco-slack
 eco-slack: final
 	rm -rf $(ECO_SLACK_OUT)
 	mkdir -p $(ECO_SLACK_OUT)
+	cat $(ECO_SLACK_STAGE_NETS) > $(ECO_SLACK_NETS)
 	status=0; for run in $(ECO_SLACK_RUNS); do \
 	  IFS=: read layout mode corner <<< "$$run"; \
 	  if [ $$layout = 1.3 ]; then db=$(BASE_RESULTS)/6_final.odb; spef=$(SIGNOFF_OUT)/monreale_dmc_1_3/parasitics/$$corner.spef; \
-	  else db=$(REVISION_RESULTS)/6_final.odb; spef=$(SIGNOFF_OUT)/monreale_dmc/parasitics/$$corner.spef; fi; \
+	  else db=$(FLOW_RESULTS)/6_final.odb; spef=$(SIGNOFF_OUT)/monreale_dmc/parasitics/$$corner.spef; fi; \
 	  ECO_SLACK_DB=$$db ECO_SLACK_SPEF=$$spef ECO_SLACK_CORNER=$$corner ECO_SLACK_MODE=$$mode ECO_SLACK_NETS=$(ECO_SLACK_NETS) \
 	    ECO_SLACK_LABEL=$$layout ECO_SLACK_REPORT=$(ECO_SLACK_OUT)/$$layout.$$mode.$$corner.rpt \
 	    openroad -no_init -exit -threads 2 scripts/eco_slack.tcl > $(ECO_SLACK_OUT)/$$layout.$$mode.$$corner.log 2>&1 & \
@@ -242,8 +274,9 @@ eco-slack: final
 	done; \
 	[ $$status -eq 0 ] || exit 1
 	{ echo "# Generated by make eco-slack (scripts/eco_slack.tcl) from $(BASE_RESULTS)/6_final.odb (1.3),"; \
-	  echo "# $(REVISION_RESULTS)/6_final.odb (1.4), sign-off's parasitics of each, and the nets of $(ECO_SLACK_NETS)."; \
-	  echo "# touched: endpoints behind every listed net; new: endpoints behind the nets that revision 2 adds"; \
+	  echo "# $(FLOW_RESULTS)/6_final.odb (1.5), sign-off's parasitics of each, and the nets of"; \
+	  echo "# $(ECO_SLACK_STAGE_NETS)."; \
+	  echo "# touched: endpoints behind every listed net; new: endpoints behind the nets that revision 2 and the fix add"; \
 	  cat $(ECO_SLACK_OUT)/*.rpt; } > $(ECO_SLACK_REPORT)
 	cat $(ECO_SLACK_REPORT)
 
