@@ -47,11 +47,11 @@ help:
 # Checks of every landing
 ci: signoff-function bench bench-regfile-fault xcheck xcheck-fault param-check param-check-fault no-tm2-fault \
     place check-floorplan check-floorplan-fault placed-read-ports-fault placed-scan-shift placed-scan-shift-fault \
-    placed-scan-chains placed-abstract views-rails views-pins signoff-early clock-power-fault placed-spares
+    placed-scan-chains placed-scan-capture placed-abstract views-rails views-pins signoff-early clock-power-fault placed-spares
 
 # Read-port and scan checks on the placed database, since CI routes nothing
-.PHONY: placed-read-ports-fault placed-scan-shift placed-scan-shift-fault placed-scan-chains placed-abstract views-rails \
-  views-pins placed-spares
+.PHONY: placed-read-ports-fault placed-scan-shift placed-scan-shift-fault placed-scan-chains placed-scan-capture \
+  placed-abstract views-rails views-pins placed-spares
 placed-spares: place
 	$(MAKE) --no-print-directory spare-report SPARE_ODB=$(BASE_RESULTS)/3_place.odb SPARE_REPORT=build/checks/spares_placed.txt
 	$(MAKE) --no-print-directory spare-report-fault SPARE_ODB=$(BASE_RESULTS)/3_place.odb
@@ -69,6 +69,13 @@ placed-scan-shift-fault: place
 placed-scan-chains: place
 	mkdir -p build/checks/placed_views/work
 	$(MAKE) --no-print-directory scan-chains scan-chains-fault VIEWS_ODB=$(BASE_RESULTS)/3_place.odb VIEWS_OUT=build/checks/placed_views
+
+# Capture test on the placed base, against revision 1's synthesis and the placed chains
+placed-scan-capture: placed-scan-chains
+	$(MAKE) --no-print-directory scan-capture SCAN_CAPTURE_DB=$(BASE_RESULTS)/3_place.odb \
+	  SCAN_CAPTURE_CHAINS=build/checks/placed_views/monreale_dmc_scan_chains.txt \
+	  SCAN_CAPTURE_REFERENCE=$(BASE_RESULTS)/1_2_yosys.v SCAN_CAPTURE_ECO= SCAN_CAPTURE_OUT=build/scan/capture_placed \
+	  SCAN_CAPTURE_REPORT=build/scan/capture_placed/report.txt
 
 # Committed abstract against the placed database's pins and straps
 placed-abstract: place
@@ -102,10 +109,10 @@ signoff: final views rev1-sources
 	$(MAKE) --no-print-directory read-ports READ_PORTS_REPORT=runs/read_ports.txt \
 	  READ_PORTS_SPEF=$(SIGNOFF_OUT)/monreale_dmc/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) --no-print-directory no-tm2 || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory scan-shift scan-capture scan-capture-fault || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-abstract integrator-rails sdc-readback || status=1; \
-	$(MAKE) --no-print-directory path-classes integration-figures lane-cells || status=1; \
+	$(MAKE) --no-print-directory path-classes path-classes-fault integration-figures lane-cells || status=1; \
 	$(MAKE) --no-print-directory chip-pin-route chip-pin-route-fault pin-lock pin-lock-fault || status=1; \
 	$(MAKE) --no-print-directory lib-revisions rc-correlation slew-report || status=1; \
 	$(MAKE) --no-print-directory clock-power clock-power-fault clock-trace || status=1; \

@@ -809,3 +809,33 @@ and ``equiv`` proves the patched netlist against the revision-2 synthesis.
 eco-nets`` lists every net whose wiring differs. Release 1.3 keeps its own
 sign-off configuration, ``signoff/monreale_dmc_1_3.toml``, on the same base
 layout, and ``make base-digest`` holds that layout to release 1.3's digest.
+
+Capture fix
+-----------
+
+Release 1.5 times the capture cycle of the scan test (Clocks and modes) on
+revision 2's layout. The first capture timing found two hold misses, at the
+first stages of both reset synchronizers, which a pin drives through one
+input buffer while the tree clocks them 0.11 ns after the mean arrival
+(runs/12-release-1.5.rst):
+
+=================================  ================  ================
+Endpoint (capture)                 fast_1p32V_m40C   typ_1p20V_25C
+=================================  ================  ================
+``u_reg_reset.stage1`` from        -0.016 ns         +0.000 ns
+``s_axil_aresetn``
+``u_core_reset.stage1`` from       -0.016 ns         -0.000 ns
+``rst_n``
+=================================  ================  ================
+
+``eco/capture.tcl`` moves each first stage's ``D`` pin onto a spare
+``buf_1`` of cluster 22, 240 um south, whose input takes the input buffer's
+net. The bypass keeps its branch, so only the synchronizer's own path grows.
+In ``func`` the same branch is bounded to 4 ns from the pin and keeps more
+than 3 ns of that bound. The stage is ``flow/eco_spares.tcl`` again, run on
+revision 2's routed database (flow variant ``rev2_capture``) under the rules
+of revision 2: no cell added, removed, resized or moved, only the nets that
+gain or lose a pin routed again below Metal5, every other wire put back from
+its copy. Each of the two input nets loses its first stage's pin, whose wire
+must go, so both are routed again whole rather than given a branch. The
+spare buffers' shared tie net loses two pins for the same reason.

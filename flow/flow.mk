@@ -49,7 +49,10 @@ revision_eco_hash := $(call stage_hash,$(final_hash) $(revision_synth_hash),,flo
 revision_final_hash := $(call stage_hash,$(revision_eco_hash),Finishing)
 
 # Capture hold fix in the metal layers of revision 2
-capture_eco_hash := $(call stage_hash,$(revision_final_hash),,flow/eco_spares.tcl eco/capture.tcl,echo $(ECO_TOP_LAYER);)
+# Its nets run along the pin edge, where Metal4 is crowded, and with Metal4 guides the
+# router jogged on Metal5. Guides up to Metal3 keep the fix off Metal5.
+CAPTURE_TOP_LAYER = Metal3
+capture_eco_hash := $(call stage_hash,$(revision_final_hash),,flow/eco_spares.tcl eco/capture.tcl,echo $(CAPTURE_TOP_LAYER);)
 capture_final_hash := $(call stage_hash,$(capture_eco_hash),Finishing)
 
 stamp = $(FLOW_STAMPS)/$(1).$($(1)_hash)
@@ -191,7 +194,7 @@ $(call stamp,capture_eco): | $(call stamp,revision_final)
 	cp $(REVISION_RESULTS)/6_final.sdc $(CAPTURE_RESULTS)/5_route.sdc
 	cp $(REVISION_RESULTS)/1_2_yosys.v $(CAPTURE_RESULTS)/1_2_yosys.v
 	$(ORFS) FLOW_VARIANT=rev2_capture run RUN_SCRIPT=$(abspath flow/eco_spares.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_PATCH=$(abspath eco/capture.tcl) ECO_TOP_LAYER=$(ECO_TOP_LAYER) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
+	  ECO_PATCH=$(abspath eco/capture.tcl) ECO_TOP_LAYER=$(CAPTURE_TOP_LAYER) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
 	touch $@
 
 $(call stamp,capture_final): | $(call stamp,capture_eco)

@@ -48,7 +48,9 @@ if {$step eq "table"} {
             set fields [split $line \t]
             switch -- [lindex $fields 0] {
                 input {
-                    set input([lindex $fields 1]) [lindex $fields 2]
+                    if {$mode ne "scan_enable"} {
+                        set input([lindex $fields 1]) [lindex $fields 2]
+                    }
                 }
                 resets {
                     set resets($mode,$corner) [lrange $fields 1 end]
@@ -90,7 +92,7 @@ if {$step eq "table"} {
     puts $channel "             scan_enable: constraints/capture.sdc with CAPTURE_SCAN_ENABLE_FREE 1, scan_en timed as a tester input"
     puts $channel ""
     puts $channel "Worst slack against sign-off (ns)"
-    puts $channel [format "  %-6s %-17s %-6s %12s %12s %10s" Mode Corner Check "This report" Sign-off Difference]
+    puts $channel [format "  %-8s %-17s %-6s %12s %12s %10s" Mode Corner Check "This report" Sign-off Difference]
     foreach {mode corner} $sessions {
         if {$mode eq "scan_enable"} {
             continue
@@ -102,7 +104,7 @@ if {$step eq "table"} {
                 set difference [format %.6f [expr {abs($ours - $theirs)}]]
                 set theirs [signed $theirs]
             }
-            puts $channel [format "  %-6s %-17s %-6s %12s %12s %10s" $mode $corner $check [signed $ours] $theirs $difference]
+            puts $channel [format "  %-8s %-17s %-6s %12s %12s %10s" $mode $corner $check [signed $ours] $theirs $difference]
         }
     }
     foreach {mode corner side title} {
@@ -121,13 +123,13 @@ if {$step eq "table"} {
     }
     puts $channel ""
     puts $channel "Worst slack by class (ns), setup at slow_1p08V_125C, hold at both corners"
-    puts $channel [format "  %-36s %-6s %9s %9s %9s %9s" Class Mode Setup "Hold slow" "Hold fast" Endpoints]
+    puts $channel [format "  %-48s %-11s %9s %9s %9s %9s" Class Mode Setup "Hold slow" "Hold fast" Endpoints]
     foreach name $order {
         set setup [lindex $result($name,slow_1p08V_125C,max) 0]
         set hold_slow [lindex $result($name,slow_1p08V_125C,min) 0]
         set hold_fast [lindex $result($name,fast_1p32V_m40C,min) 0]
         set count [lindex $result($name,slow_1p08V_125C,max) 3]
-        puts $channel [format "  %-36s %-6s %+9.3f %+9.3f %+9.3f %9d" $name $class_mode($name) $setup $hold_slow $hold_fast $count]
+        puts $channel [format "  %-48s %-11s %+9.3f %+9.3f %+9.3f %9d" $name $class_mode($name) $setup $hold_slow $hold_fast $count]
     }
     puts $channel ""
     puts $channel "Asynchronous reset pins (recovery and removal)"

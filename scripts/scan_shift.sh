@@ -13,6 +13,8 @@ sram_libs=(
 )
 bench=tests/scan/monreale_dmc_scan_tb.sv
 tracer=tests/scan/scan_trace.py
+clock_gates=tests/scan/clock_gates.v
+netlist_writer=scripts/sim_netlist.tcl
 start=$SECONDS
 
 fail() {
@@ -26,7 +28,7 @@ for tool in yosys verilator python3 make; do
 done
 [ -n "$input" ] || fail "no netlist or database given"
 [ -s "$input" ] || fail "missing netlist or database $input"
-for file in "$cell_lib" "${sram_libs[@]}" "$bench" "$tracer"; do
+for file in "$cell_lib" "${sram_libs[@]}" "$bench" "$tracer" "$clock_gates" "$netlist_writer"; do
     [ -f "$file" ] || fail "missing file $file"
 done
 mkdir -p "$out_dir"
@@ -34,32 +36,13 @@ rm -rf "$out_dir/obj" "$out_dir/models"
 rm -f "$out_dir"/{chains.args,chains.txt,compile.log,sim.log}
 
 # Write the netlist from a database
-# Leave out cells with no signal pin (fill, decap), which hold no logic and
-# only lengthen the compile.
 netlist=$input
 if [[ $input == *.odb ]]; then
     command -v openroad >/dev/null || fail "missing tool openroad"
     netlist=$out_dir/monreale_dmc.v
     echo "scan-shift: writing $netlist from $input"
-    cat > "$out_dir/write_netlist.tcl" <<EOF
-read_db $input
-set physical {}
-foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [\$inst getMaster] getName }]] {
-  set signals 0
-  foreach mterm [[[ord::get_db] findMaster \$master] getMTerms] {
-    if { [lsearch {POWER GROUND} [\$mterm getSigType]] < 0 } {
-      incr signals
-    }
-  }
-  if { \$signals == 0 } {
-    lappend physical \$master
-  }
-}
-puts "scan-shift: leaving out [llength \$physical] physical masters: \$physical"
-write_verilog -remove_cells \$physical $netlist
-EOF
-    openroad -no_init -no_splash -threads "$threads" -exit "$out_dir/write_netlist.tcl" \
-        > "$out_dir/write_netlist.log" 2>&1
+    SIM_NETLIST_LABEL=scan-shift SIM_NETLIST_DB=$input SIM_NETLIST_OUT=$netlist \
+        openroad -no_init -no_splash -threads "$threads" -exit "$netlist_writer" > "$out_dir/write_netlist.log" 2>&1
     status=$?
     grep '^scan-shift' "$out_dir/write_netlist.log"
     if [ $status -ne 0 ] || [ ! -s "$netlist" ]; then
@@ -70,8 +53,8 @@ fi
 
 # Generate the cell models
 # read_liberty leaves out the clock gates, whose function is a statetable,
-# so their model is written here. The SRAMs are not on any chain and get
-# empty models with their outputs low.
+# so tests/scan/clock_gates.v models them. The SRAMs are not on any chain and
+# get empty models with their outputs low.
 echo "scan-shift: generating cell models from $(basename "$cell_lib")"
 models=$out_dir/models
 mkdir -p "$models"
@@ -80,27 +63,7 @@ yosys -q -l "$models/yosys.log" -p "read_liberty -overwrite -ignore_miss_func $c
 yosys -q -p "$(printf 'read_liberty -lib %s; ' "${sram_libs[@]}") write_verilog -noattr -blackboxes $models/sram_ports.v" \
     > "$models/yosys_sram.log" 2>&1 || fail "yosys could not read the SRAM Liberty (log $models/yosys_sram.log)"
 sed "s/^endmodule/  assign A_DOUT = '0;\nendmodule/" "$models/sram_ports.v" > "$models/sram.v"
-cat > "$models/clock_gates.v" <<'EOF'
-module sg13g2_slgcp_1 (GATE, SCE, CLK, GCLK);
-  input GATE;
-  input SCE;
-  input CLK;
-  output GCLK;
-  reg enable;
-  always_latch if (!CLK) enable = GATE | SCE;
-  assign GCLK = CLK & enable;
-endmodule
-
-module sg13g2_lgcp_1 (GATE, CLK, GCLK);
-  input GATE;
-  input CLK;
-  output GCLK;
-  reg enable;
-  always_latch if (!CLK) enable = GATE;
-  assign GCLK = CLK & enable;
-endmodule
-EOF
-cell_models=("$models/cells.v" "$models/clock_gates.v" "$models/sram.v")
+cell_models=("$models/cells.v" "$clock_gates" "$models/sram.v")
 
 # Trace the chains in the netlist
 echo "scan-shift: tracing the chains in $netlist"

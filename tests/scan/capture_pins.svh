@@ -1,0 +1,35 @@
+// Scan capture tester pins
+
+logic        clk = 1'b0;
+logic        s_axil_aclk = 1'b0;
+logic        rst_n = 1'b1;
+logic        s_axil_aresetn = 1'b1;
+logic        scan_en = 1'b1;
+logic        test_mode = 1'b1;
+logic [7:0]  scan_in = '0;
+logic [63:0] s_axis_tdata = '0;
+logic        s_axis_tvalid = 1'b0;
+logic        s_axis_tuser = 1'b0;
+logic        s_axis_tlast = 1'b0;
+logic [15:0] s_axil_awaddr = '0;
+logic        s_axil_awvalid = 1'b0;
+logic [31:0] s_axil_wdata = '0;
+logic [3:0]  s_axil_wstrb = '0;
+logic        s_axil_wvalid = 1'b0;
+logic        s_axil_bready = 1'b0;
+logic [15:0] s_axil_araddr = '0;
+logic        s_axil_arvalid = 1'b0;
+logic        s_axil_rready = 1'b0;
+wire  [63:0] m_axis_tdata;
+wire         m_axis_tvalid;
+wire         m_axis_tuser;
+wire         m_axis_tlast;
+wire         s_axil_awready;
+wire         s_axil_wready;
+wire  [1:0]  s_axil_bresp;
+wire         s_axil_bvalid;
+wire         s_axil_arready;
+wire  [31:0] s_axil_rdata;
+wire  [1:0]  s_axil_rresp;
+wire         s_axil_rvalid;
+wire  [7:0]  scan_out;
