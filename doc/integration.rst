@@ -43,8 +43,9 @@ Releases 1.2, 1.3 and 1.4 keep the abstract of release 1.1 unchanged, byte
 for byte. Release 1.2 rebuilt the clock tree for power and release 1.3
 rebalanced it and added spare cells, so the timing models, the hand-off SDCs
 and the scan chain order are rebuilt. Release 1.4 changes only the metal
-layers (Revision 2, below), and the clock insertion delays and the power
-below are its own.
+layers (Revision 2, below). Release 1.5 changes two nets' worth of metal for
+the capture fix and adds the capture SDC (Release 1.5, below), and the clock
+insertion delays and the power below are its own.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -295,6 +296,31 @@ models (the clock pin's capacitance moves by 0.2 fF and some arcs by up to
 The scan chain file changes in chain 4, which takes the used spare flip-flop
 and grows from 630 to 631 flip-flops. The abstract is the same, byte for
 byte, and so are the pins and the outline.
+
+Release 1.5
+-----------
+
+Release 1.5 adds mode ``capture`` to the block's timing and to its hand-off
+SDCs, and keeps revision 2's function. The first capture timing of release
+1.4's layout missed hold by 16 ps at the first stages of both reset
+synchronizers, so two spare buffers now delay each reset pin's branch to its
+synchronizer (doc/plan.rst, Capture fix). The change is in the metal layers
+of release 1.4 (runs/mask_diff_capture.txt):
+
+==========================  ============  ===========
+Layer                       XOR (um2)     Polygons
+==========================  ============  ===========
+MASK_ROWS
+==========================  ============  ===========
+
+Via4, Metal5, TopVia1, TopMetal1 and every layer below Metal1 are as in
+release 1.4. Take these views of release 1.5 again: the GDS, the netlist, the
+SPEF, both timing models and the new ``monreale_dmc_capture.sdc``. In the
+models the setup arcs of ``rst_n`` and ``s_axil_aresetn`` rise by up to
+0.62 ns at slow_1p08V_125C and 0.20 ns at fast_1p32V_m40C, since each pin now
+reaches its synchronizer through a spare buffer 240 um away. The abstract, the
+functional and shift SDCs and the scan chain file are the same, byte for
+byte.
 
 Spare cells
 -----------

@@ -831,8 +831,9 @@ Endpoint (capture)                 fast_1p32V_m40C   typ_1p20V_25C
 ``eco/capture.tcl`` moves each first stage's ``D`` pin onto a spare
 ``buf_1`` of cluster 22, 240 um south, whose input takes the input buffer's
 net. The bypass keeps its branch, so only the synchronizer's own path grows.
-In ``func`` the same branch is bounded to 4 ns from the pin and keeps more
-than 3 ns of that bound. The stage is ``flow/eco_spares.tcl`` again, run on
+In ``func`` the same branch is bounded to 4 ns from the pin. It now takes
+0.72 ns at slow_1p08V_125C and leaves 2.9 ns of slack against the bound
+(run 43's layout, the views' parasitics). The stage is ``flow/eco_spares.tcl`` again, run on
 revision 2's routed database (flow variant ``rev2_capture``) under the rules
 of revision 2: no cell added, removed, resized or moved, only the nets that
 gain or lose a pin routed again below Metal5, every other wire put back from

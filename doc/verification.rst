@@ -244,6 +244,12 @@ Check                      What it holds                                        
 ``make no-tm2``            no shape on TopMetal2 in the GDS                     a GDS with one TopMetal2 box
 ``make scan-shift``        all eight chains traced in the netlist and shifted   a cut chain and two crossed
                            in Verilator in shift mode, every output compared    chains
+``make scan-capture``      16 random patterns loaded through the chains of the  two flip-flops of chain 3
+                           released netlist, captured once by the procedure of  swapped in the chain file
+                           doc/interface.rst and unloaded; every flip-flop      (``scan-capture-fault``)
+                           equal to a separate simulation of the revision-2
+                           synthesis, set to the same state, given the same
+                           SRAM history and clocked once
 ``make bench``             every register file read against its entry as it     entry 7 clocked on the falling
                            was before the edge (register file checker)          edge, ``bench-regfile-fault``
 ``make bench``             every status event set in ``STATUS`` at the next     a clear that wins over an event,
@@ -258,8 +264,10 @@ Check                      What it holds                                        
                            sign-off's worst slacks
 ``make scan-chains``       the chains traced from each ``scan_in`` to its       chain 3 cut after its first
                            ``scan_out``, every flip-flop once                   flip-flop
-``make path-classes``      the worst slack of every class, each class           two empty classes and a wrong
-                           matching a path, and sign-off's worst slacks         sign-off figure
+``make path-classes``      the worst slack of every class, each class           two empty classes, sign-off
+                           matching a path, sign-off's worst slacks, and        figures 10 ps off, a scan
+                           ``scan_en`` timed as a tester input with no          enable 39 ns late
+                           negative slack
 ``make unit-picture``      every unit has placed cells                          sequencer cells renamed
 ``make chip-pin-route``    the chip's routers reach every signal pin of the     one pin covered by its layer's
                            abstract with no marker, and no pin lies within      obstruction
@@ -286,10 +294,11 @@ Check                      What it holds                                        
 ``make base-digest``       the base's routed database, DEF and netlist equal    revision 2's netlist beside the
                            release 1.3's (eco/base-1.3.sha256)                  base's files
 ``make mask-diff``         no layer below Metal1 changed between the base and   an Activ box added to the
-                           revision-2 GDS, and the area changed on each layer   revised GDS, a missing file, a
-                                                                                missing top cell
+                           release 1.5's GDS, and between 1.4's and 1.5's, and  revised GDS, a missing file, a
+                           the area changed on each layer                       missing top cell
 ``make eco-nets``          every net whose wiring differs between the base and  a DEF without its NETS section
-                           revision-2 DEFs, and the stage's reason for it
+                           revision 2's DEF, and between revision 2's and
+                           1.5's, and the stage's reason for it
 ``make eco-slack``         worst setup and hold of the endpoints behind the     an empty net list
                            touched nets, both layouts, both modes, slow and
                            fast corners
@@ -305,8 +314,14 @@ equivalence check named in run 15's layout (runs/08-release-1.1.rst).
 Not covered
 -----------
 
-* Capture mode (``test_mode`` high, ``scan_en`` low) is not a timing mode,
-  so the reset bypass is not timed.
+* The capture test is a check of the chains and of the capture procedure,
+  not a test generator: 16 random patterns, no fault coverage, no delays.
+  Both of its simulations use the same cell models (read from the typical
+  Liberty) and the kit's SRAM models, so a fault in a shared model would not
+  show. ``scan_out`` is not compared in the capture cycle, since the
+  reference ties it low.
+* The sequence that leaves test mode (doc/interface.rst, Test) is not
+  simulated, and the switching of ``test_mode`` is not timed.
 * The DUT runs only at the released ``KNOTS`` = 5 in the bench. The other
   values are built and linted by ``make param-check`` and checked through
   the model's own cross-check.

@@ -461,3 +461,36 @@ beside this table give the tool's lines and the causes.
      - 43,237
      - 725,045
      - 11-release-1.4.rst
+   * - 41
+     - revision 2 (5a82938)
+     - sign-off ``slack`` of release 1.4's layout with mode ``capture``: hold misses at both reset synchronizers
+     - +0.941
+     - 0
+     - -0.016
+     - 0
+     - 0
+     - 43,237
+     - 725,045
+     - 12-release-1.5.rst
+   * - 42
+     - revision 2 (5a82938)
+     - capture fix, guides up to Metal4; sign-off timing, crossings, frozen, equiv pass; Metal5 changes
+     - +0.941
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 43,237
+     - 725,045
+     - 12-release-1.5.rst
+   * - 43
+     - revision 2 (3c69f04)
+     - capture fix, guides up to Metal3; whole sign-off: every check but ``rebuilt`` and ``record`` passes
+     - +0.941
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 43,237
+     - 725,045
+     - 12-release-1.5.rst

@@ -5,15 +5,15 @@ monreale_dmc,cell_area_um2,725045
 monreale_dmc,core_area_um2,2.66724e+06
 monreale_dmc,die_area_um2,2.73884e+06
 monreale_dmc,excepted_endpoints,8
-monreale_dmc,exceptions,8
-monreale_dmc,hold_slack_ns,0.033958
+monreale_dmc,exceptions,10
+monreale_dmc,hold_slack_ns,0.03348
 monreale_dmc,max_delays_ns,4
 monreale_dmc,period_ns,9.43
-monreale_dmc,power_mw,18.2148
-monreale_dmc,setup_slack_ns,0.940552
+monreale_dmc,power_mw,18.2151
+monreale_dmc,setup_slack_ns,0.940535
 monreale_dmc,synth_cells,36966
-monreale_dmc,timed_endpoints,19787
-monreale_dmc,wire_length_um,2.57334e+06
+monreale_dmc,timed_endpoints,29681
+monreale_dmc,wire_length_um,2.5743e+06
 monreale_dmc_1_3,bench_latency_cycles,12
 monreale_dmc_1_3,bench_mpixels_per_s,212.09
 monreale_dmc_1_3,cell_area_um2,725045

@@ -11,24 +11,100 @@ at 106 MHz with six SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.4, revision 2, signed off.** Release 1.4 is revision 2
-of the block (`ID[7:0]` 0x02), which adds the status bit `SHORT_LINE`
-(`STATUS[5]`), made in the metal layers of release 1.3 on 12 of its spare
-cells. Release 1.4 is commit 0023a5a, at which its release run ran (run 40);
-the commits after it add records only. A clean checkout ran `make signoff`
-to `SIGNOFF PASS` for revision 2 and for release 1.3, with every own check
-passing (run 39), and `signoff run signoff/monreale_dmc.toml --release` then
-ended `SIGNOFF PASS` as a release (runs/11-release-1.4.rst). Its
-base layers are release 1.3's, which the same commit builds from the
-revision-1 sources (eco/revision2.patch undone) and holds to release 1.3's
-digest (`make base-digest`). Release 1.3 is commit 3155504, release 1.2
-commit 6e9b1ac, release 1.1 commit e7f1834 and release 1.0 commit c7baaa5.
-Release 1.3 keeps its own sign-off configuration,
-signoff/monreale_dmc_1_3.toml, which passes on the same base. The read-port
-report of the routed database is runs/read_ports.txt. The hand-off views are
-built by `make views` and described in doc/integration.rst. The abstract,
-the timing models, the hand-off SDCs and the scan chain order are committed
-in views/.
+**Status: release 1.5, revision 2, signed off with scan capture timed.**
+Release 1.5 times the scan test's capture cycle as a third mode, `capture`,
+beside `func` and `shift`, on the layout of release 1.4. Its first timing
+found hold misses of 16 ps at both reset synchronizers, which two spare
+buffers fix in the metal layers (Metal1 to Metal4 and Via1 to Via3; Via4,
+Metal5 and every layer below Metal1 are as released in 1.4). The function
+stays revision 2 (`ID[7:0]` 0x02). The release commit and its runs are given
+in runs/12-release-1.5.rst. Release 1.4 is commit 0023a5a, release 1.3
+commit 3155504, release 1.2 commit 6e9b1ac, release 1.1 commit e7f1834 and
+release 1.0 commit c7baaa5. Release 1.3 keeps its own sign-off
+configuration, signoff/monreale_dmc_1_3.toml, with two modes, which passes
+on the same base, and `make base-digest` holds that base to release 1.3's
+digest. The read-port report of the routed database is runs/read_ports.txt.
+The hand-off views are built by `make views` and described in
+doc/integration.rst. The abstract, the timing models, the three hand-off
+SDCs and the scan chain order are committed in views/.
+
+## Changes in release 1.5
+
+- The test procedure is specified (doc/interface.rst, Test): `test_mode`
+  high throughout, both clock pins pulsed together at 25 MHz in every cycle,
+  every input and both resets changed within 10 ns after the mean clock
+  arrival, and the resets driven as data through the `test_mode` bypass in
+  the capture cycle. A fresh review of it gave one high, five medium and four
+  low findings (doc/design_review.rst, DR-26 to DR-35).
+- Mode `capture` (constraints/capture.sdc: `test_mode` 1, `scan_en` 0, tester
+  budgets on every port and both resets) is signed off beside `func` and
+  `shift` at every corner, with the locked 40 ns capture row. No clock group,
+  false path or multicycle path is added: both clocks capture at the same
+  edge, so the paths between the domains are single-cycle paths of 40 ns.
+- A metal-only stage after revision 2 (eco/capture.tcl, flow variant
+  `rev2_capture`) puts a spare `buf_1` of cluster 22 into each reset pin's
+  branch to its synchronizer. It routes the five touched nets with guides up
+  to Metal3 and lists the six neighbours that the router moved.
+- `make scan-capture` loads 16 random patterns through the chains of the
+  released netlist, gives one capture cycle (`rst_n` low in one pattern,
+  `s_axil_aresetn` low in another), unloads, and compares every flip-flop
+  with an independent simulation of the revision-2 synthesis. Its fault
+  case swaps two flip-flops of chain 3. CI runs it on the placed base.
+- The hand-off SDC `monreale_dmc_capture.sdc` is built by `make views` and
+  compared by sign-off. `make path-classes` reports capture by class,
+  with the resets as classes of their own, and times `scan_en`, which every
+  sign-off mode holds by case analysis, in a session of its own that fails
+  on a negative slack. `make sdc-readback` and `make slew-report` take
+  capture in.
+
+## Release 1.5 against release 1.4
+
+Figures of 1.5 come from sign-off of the capture stage's layout (run 43) and
+`make path-classes` on it; those of 1.4 from sign-off of release 1.4's
+layout with the capture mode added (run 41) and from run 36.
+
+| Capture (sign-off) | slow_1p08V_125C | typ_1p20V_25C | fast_1p32V_m40C |
+|---|---|---|---|
+| setup, 1.5 | +23.438 ns | +26.006 ns | +27.431 ns |
+| hold, 1.5 | +0.178 ns | +0.081 ns | +0.033 ns |
+| hold, 1.4 | +0.178 ns | -0.000 ns | -0.016 ns |
+
+| Capture by class (1.5, `make path-classes`) | setup, slow | hold, slow | hold, fast | endpoints |
+|---|---|---|---|---|
+| every path | +23.438 ns | +0.178 ns | +0.033 ns | 9,894 |
+| `rst_n` through the bypass (reset assertion and release) | +23.438 ns | +0.502 ns | +0.143 ns | 176 |
+| `s_axil_aresetn` through the bypass | +25.159 ns | +0.567 ns | +0.150 ns | 70 |
+| reset pins to the synchronizers | +28.350 ns | +0.502 ns | +0.143 ns | 2 |
+| clock-gate enables | +27.830 ns | +0.763 ns | +0.251 ns | 70 |
+| SRAM inputs | +33.833 ns | +0.535 ns | +0.147 ns | 524 |
+| SRAM read data to capture registers | +31.511 ns | +4.926 ns | +1.755 ns | 430 |
+| `clk` to `s_axil_aclk` | +35.305 ns | +0.408 ns | +0.033 ns | 39 |
+| `s_axil_aclk` to `clk` | +25.159 ns | +0.398 ns | +0.099 ns | 1,415 |
+| tester inputs | +26.883 ns | +0.178 ns | +0.034 ns | 154 |
+| tester outputs | +27.836 ns | +0.484 ns | +0.166 ns | 110 |
+| `scan_en` to scan and clock-gate test enables (own session) | +22.903 ns | +1.192 ns | +0.265 ns | 4,665 |
+
+| Reset in capture (no asynchronous reset pin is driven) | 1.5 | 1.4 |
+|---|---|---|
+| `RESET_B` pins, all on tie-high cells | 4,642 | 4,642 |
+| recovery and removal checks | none | none |
+| reset pins to the synchronizers, hold fast | +0.143 ns | -0.016 ns |
+
+| Fix | 1.5 against 1.4 |
+|---|---|
+| spares used | 2 `buf_1` of cluster 22 (14 of 624 used in all, 610 left) |
+| nets routed again | 5: 2 new, 2 input nets that lost a pin, 1 spare tie net (runs/eco_nets_capture.txt) |
+| other nets moved by the router | 6, no clock net |
+| masks changed | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 (runs/mask_diff_capture.txt) |
+| masks unchanged | every layer below Metal1, Via4, Metal5, TopVia1 and above |
+| capture test | `make scan-capture`: 16 patterns, 73,520 flip-flop values, 0 mismatches; fault case caught |
+
+| Other figures (sign-off) | 1.5 | 1.4 |
+|---|---|---|
+| worst setup, func, slow | +0.941 ns | +0.941 ns |
+| worst hold, func and shift, fast / slow | +0.033 / +0.178 ns | +0.034 / +0.179 ns |
+| shift setup, slow | +26.88 ns | +26.88 ns |
+| power on the workload, clock network | 18.215 mW, 5.973 mW | 18.215 mW, 5.972 mW |
 
 ## Changes in release 1.4
 
@@ -214,15 +290,16 @@ flip-flops account for about 0.05 mW of it.
 
 ## Targets and results
 
-Figures of 1.4 come from sign-off of run 34's layout (run 36) and those of
-1.3 from run 28, unless the row names another source.
+Figures of 1.5 come from sign-off of the capture stage's layout (run 43)
+and those of 1.4 from run 36, unless the row names another source.
 
-| Target | Specification | 1.4 | 1.3 |
+| Target | Specification | 1.5 | 1.4 |
 |---|---|---|---|
-| Core clock, setup | 9.43 ns (106 MHz) at slow_1p08V_125C, 5% OCV, 280 ps | +0.941 ns worst slack, func | +0.927 ns |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.034 ns (fast), +0.179 ns (slow) | +0.030 ns, +0.177 ns |
+| Core clock, setup | 9.43 ns (106 MHz) at slow_1p08V_125C, 5% OCV, 280 ps | +0.941 ns worst slack, func | +0.941 ns |
+| Hold | 50 ps uncertainty, slow and fast corners | +0.033 ns (fast), +0.178 ns (slow) | +0.034 ns, +0.179 ns |
 | Register clock | 18.86 ns (53 MHz), related to the core clock | timed with the core clock, met | met |
-| Scan shift | 25 MHz on both clocks | setup +26.88 ns, hold +0.034 ns | +26.87 ns, +0.030 ns |
+| Scan shift | 25 MHz on both clocks | setup +26.88 ns, hold +0.033 ns | +26.88 ns, +0.034 ns |
+| Scan capture | 40 ns on both clocks, 50 ps hold and 280 ps setup uncertainty, mode `capture` | setup +23.44 ns, hold +0.033 ns (fast) | not timed; -0.016 ns at fast when timed (run 41) |
 | Pixel input, output | 3.8 ns, 4.7 ns outside the block | met (sign-off `sdc` and `slack`) | met |
 | AXI4-Lite input, output | 9.4 ns outside the block | met (sign-off `sdc` and `slack`) | met |
 | Throughput | 212 Mpixel/s, two pixels a cycle | 212.09 Mpixel/s (bench `workload`) | 212.09 |
@@ -230,17 +307,18 @@ Figures of 1.4 come from sign-off of run 34's layout (run 36) and those of
 | Utilization | 56% at the start of placement | 56.00% at placement (check-floorplan, spares left out), 59.46% final with the spares | same |
 | Outline | rectangle, 1.3:1 wide | die 1886.88 x 1451.52 um (1.2999:1), core 1866.72 x 1428.84 um | same |
 | Die area | at most 2,738,845 um2 (fixed at RTL freeze) | 2,738,844 um2 (sign-off goal) | same |
-| Placed cells | about 31,000 (first estimate, corrected), KNOTS 3 to 5 | 43,237 placed with 816 spares (12 used), 36,966 synthesized, KNOTS = 5 | 43,237, 37,073 synthesized |
+| Placed cells | about 31,000 (first estimate, corrected), KNOTS 3 to 5 | 43,237 placed with 816 spares (14 used), 36,966 synthesized, KNOTS = 5 | 43,237 (12 used), 36,966 synthesized |
 | Edges | pixel in west, out east, AXI4-Lite, clocks, scan north | 136 north, 67 west, 67 east, at 1.0's positions | same |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | sign-off `routing`; `make no-tm2`: no TopMetal2 shape | same |
 | Static IR drop | within 3% per rail | 0.083% (1.0 mV, `VSS`) | 0.083% |
 | Slew | Liberty limits | highest ratio 0.868, a register-file gate enable (runs/slew_report.txt) | 0.868 |
 | Read ports | report each port's worst slack and the register file's share | read +3.11 to +3.72 ns, to the lanes +2.25 to +3.10 ns, 17.61% of cell area (runs/read_ports.txt) | same |
-| Hand-off views | GDS, LEF, netlist, constraints, slow and fast timing models | `make views`; LEF, models, SDCs and scan chains committed in views/ and compared by sign-off | same |
+| Hand-off views | GDS, LEF, netlist, constraints, slow and fast timing models | `make views`; LEF, models, SDCs of func, shift and capture, and scan chains committed in views/ and compared by sign-off | func and shift SDCs |
 | Chip routes to pins | | 270 of 270 routed, 0 access failures, 0 markers (abstract unchanged) | same |
 | DRC, LVS | no marker, clean | 0 markers, LVS clean | same |
-| Power | goal at most 21.2 mW on the workload | 18.22 mW, clock network 5.97 mW (typical corner) | 18.21 and 5.97 mW |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.64%, 99.54%; 29 of 30, 20 of 20; 9 of 9 `SHORT_LINE` mutants | 99.64%, 99.54%; 29 of 30, 20 of 20 |
+| Power | goal at most 21.2 mW on the workload | 18.22 mW, clock network 5.97 mW (typical corner) | 18.22 and 5.97 mW |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.64%, 99.54%; 29 of 30, 20 of 20; 9 of 9 `SHORT_LINE` mutants | same |
+| Scan | full scan, chains flushed, capture tested | 8 chains flushed (`make scan-shift`); 16 capture patterns, every flip-flop equal to the reference (`make scan-capture`) | chains flushed |
 
 ## Status
 
@@ -264,9 +342,23 @@ What stays open:
   `make bench` (`bench-regfile-fault`), but sign-off's bench may not reach
   inside the design, and at the ports the change falls inside the window
   that the specification leaves free (doc/verification.rst).
-- Capture mode is not a timing mode, so the reset bypass through
-  `test_mode` is not timed. The bench runs the design at `KNOTS` = 5 only,
-  and the other values are only built and linted (`make param-check`).
+- The bench runs the design at `KNOTS` = 5 only, and the other values are
+  only built and linted (`make param-check`).
+- Capture is timed as a single stuck-at capture pulse. No at-speed (launch
+  and capture at the functional period) mode is defined or timed. Sign-off
+  holds `scan_en` and `test_mode` by case analysis in every mode; `make
+  path-classes` times `scan_en`'s own network, but the switching of
+  `test_mode`, which the procedure allows only with both clocks stopped, is
+  not timed.
+- The capture test runs 16 random patterns without delays. It checks the
+  chain order, the capture of every flip-flop and the procedure, not the
+  fault coverage, and both of its simulations share the cell and SRAM
+  models. No test generator was run, so stuck-at coverage is not known. The
+  SRAMs and the logic that only feeds them are not tested by scan, and the
+  text that leaves test mode (doc/interface.rst, Test) was not simulated.
+- The capture fix moved six neighbouring signal nets on Metal2 and Metal3;
+  its two input nets lost a pin each and were routed again whole, not given
+  a branch.
 - Metal5 does not hold in revision 2. `u_sequencer/beat_count[2]` is the
   only source of bit 2 of the beat count, and routed again it loses the two
   Metal5 segments that reach its scan neighbour; the router also took one
@@ -332,12 +424,12 @@ test.
 
 | Document | Content |
 |---|---|
-| doc/interface.rst | ports, pixel format, correction arithmetic, tables, registers, resets (revision 2) |
-| doc/plan.rst | units, pipeline, internal interfaces, clocks, budgets, floorplan, spare cells, revision 2 |
+| doc/interface.rst | ports, pixel format, correction arithmetic, tables, registers, resets, scan test procedure (revision 2) |
+| doc/plan.rst | units, pipeline, internal interfaces, clocks and modes, budgets, floorplan, spare cells, revision 2, capture fix |
 | doc/design_review.rst | faults found in the plan, their fixes and the tests that cover them |
 | doc/verification.rst | testbench runs, coverage, mutants, own checks and what is not covered |
 | doc/integration.rst | what the chip provides and expects around the block |
-| runs/ | run table, records of the runs that decided something, the read-port report, worst paths by class, lane cells, integration figures, Liberty revisions, wire-estimate correlation, slew and net lengths, clock power split, clock arrivals by group, spare cells, the routed repair stage on a raised margin, and revision 2's mask comparison, rerouted nets and endpoint slack |
+| runs/ | run table, records of the runs that decided something, the read-port report, worst paths by class, lane cells, integration figures, Liberty revisions, wire-estimate correlation, slew and net lengths, clock power split, clock arrivals by group, spare cells, the routed repair stage on a raised margin, revision 2's and the capture fix's mask comparisons, rerouted nets and endpoint slack, and the capture test |
 | views/ | the committed hand-off views (abstract, timing models, SDCs, scan chains) |
 
 ## Tools
@@ -351,15 +443,16 @@ IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's function group (design, bench, coverage, mutants), `make bench` with the register file checker and its fault, the four-state, parameter and TopMetal2 checks, the flow through global placement with its gate, the floorplan, scan, scan-chain, abstract, read-port and spare checks on the placed database, the chip rails, pin positions and chip pin routes over the committed abstract, and `signoff run --early` |
+| `make ci` | the test command: sign-off's function group (design, bench, coverage, mutants), `make bench` with the register file checker and its fault, the four-state, parameter and TopMetal2 checks, the flow through global placement with its gate, the floorplan, scan shift, scan capture, scan-chain, abstract, read-port and spare checks on the placed database, the chip rails, pin positions and chip pin routes over the committed abstract, and `signoff run --early` |
 | `make bench` | every testbench run in Verilator, with the register file and status checkers |
 | `make bench-rev2-mutants` | the nine `SHORT_LINE` mutants, each on its own copy of the RTL |
 | `make place` | synthesis of revision 1, floorplan, scan, power grid and placement of the base |
 | `make base` | the base of release 1.3 to GDS; `make base-digest` holds it to release 1.3's digest |
-| `make final` | the base, the synthesis of revision 2 and the metal-only stage, to the GDS of revision 2 |
-| `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF, hand-off SDCs and scan chains in build/views |
+| `make final` | the base, the synthesis of revision 2, revision 2's metal-only stage and the capture fix, to the GDS of release 1.5 (`make revision` stops at revision 2) |
+| `make scan-capture` | the capture test on the released netlist (runs/scan_capture.txt); `make scan-capture-fault` swaps two flip-flops of the chain file |
+| `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF, hand-off SDCs of the three modes and scan chains in build/views |
 | `make signoff` | every stage from a clean checkout, the views, `signoff run` of revision 2 and of release 1.3, the project's own checks and the reports under runs/ |
-| `make mask-diff`, `make eco-nets`, `make eco-slack` | the layers, nets and endpoint slack that revision 2 changes against the base (runs/mask_diff.txt, runs/eco_nets.txt, runs/eco_slack.txt) |
+| `make mask-diff`, `make eco-nets`, `make eco-slack` | the layers, nets and endpoint slack that revision 2 and the capture fix change against the base, and the capture fix against release 1.4 (runs/mask_diff.txt, runs/mask_diff_capture.txt, runs/eco_nets.txt, runs/eco_nets_capture.txt, runs/eco_slack.txt) |
 | `make eco-patch` | writes eco/revision2.patch from the git history (the only target that needs it) |
 | `make clock-power` | the clock network's power split by kind, level and group, the registers' clock pins and the scan hops, on sign-off's parasitics and workload activity (runs/clock_power.txt) |
 | `make clock-trace` | the `clk` arrivals at the slow corner by gated group, on sign-off's parasitics (runs/clock_trace.txt) |
