@@ -13,7 +13,9 @@ the interface change and the patch plan and worked the patch's functions
 against the RTL for every input value. Rows DR-26 to DR-35 come from the
 review of the scan capture procedure of release 1.5, which read the procedure
 and the plan for mode ``capture`` before its first timing run and worked
-each rule against the revision-2 netlist.
+each rule against the revision-2 netlist. Rows DR-36 to DR-42 give the
+choices of that procedure, each with the case that it settles and the test
+that holds the block to it; their severity reads "choice".
 
 .. list-table::
    :header-rows: 1
@@ -356,3 +358,69 @@ each rule against the revision-2 netlist.
        them is a single-cycle path of 40 ns.
      - sign-off ``slack`` in ``capture``; ``make path-classes``, classes
        "capture, clk to s_axil_aclk" and back
+   * - DR-36
+     - Which clock pins pulse in a capture cycle. Pulsing one domain at a
+       time would leave the paths between the domains to capture stale data
+       unless they were cut from timing.
+     - choice
+     - Both clock pins pulse in every cycle with the same 40 ns waveform,
+       rising at 0, within 0.10 ns of each other, as in function. No clock
+       group or false path separates the domains in ``capture``.
+     - sign-off ``slack`` and ``exceptions`` in ``capture``; ``make
+       path-classes``, classes "capture, clk to s_axil_aclk" and back; ``make
+       scan-capture``, which pulses both pins together
+   * - DR-37
+     - What ``scan_en`` and ``test_mode`` hold, and when they may change.
+     - choice
+     - ``test_mode`` is 1 from before the first load to after the last unload
+       and changes only with both clocks stopped low. ``scan_en`` is 1 in load
+       and unload and 0 in the capture cycle, and changes in the input window.
+     - sign-off ``sdc`` (case analysis of each mode); ``make path-classes``,
+       session ``scan_enable``; ``make scan-capture``
+   * - DR-38
+     - What the resets do in test. Held inactive, the reset logic would not
+       be tested by scan.
+     - choice
+     - Both pins are 1 in load and unload and are test inputs in the capture
+       cycle, taken through the bypass at the capture edge. No flip-flop has
+       an asynchronous reset, so their assertion and release are timed as
+       setup and hold from the input window, and there is no recovery or
+       removal check.
+     - sign-off ``slack`` in ``capture``; ``make path-classes``, the reset
+       classes and the count of ``RESET_B`` pins on tie cells; ``make
+       scan-capture``, patterns 1 (``rst_n`` low) and 2 (``s_axil_aresetn``
+       low)
+   * - DR-39
+     - How the inputs are driven and the outputs strobed.
+     - choice
+     - Every input changes between 0 and 10 ns after the mean clock arrival
+       at the registers, and every output is strobed 10 ns before the next
+       arrival, as in shift.
+     - sign-off ``sdc`` (port budgets against the capture entries of
+       signoff/monreale_dmc.common.toml) and ``slack``
+   * - DR-40
+     - What the SRAMs do. Gating them in test would need new logic.
+     - choice
+     - The macros stay clocked and are read or written by the state in the
+       flip-flops in every cycle. Their read data are unknown to a test
+       generator in the capture cycle, and the 430 flip-flops that capture
+       them are named.
+     - ``make path-classes``, class "capture, SRAM read to capture" (430
+       endpoints); ``make scan-capture``, whose reference replays the SRAM
+       history and counts the values that it sets
+   * - DR-41
+     - What the clock gates do in the capture cycle.
+     - choice
+     - Each gate runs on its functional enable (``scan_en`` low), so the
+       capture through a gate is part of the test.
+     - sign-off ``slack`` (gating checks) in ``capture``; ``make
+       path-classes``, class "capture, clock gate enables"; ``make
+       scan-capture``, which compares the flip-flops behind every gate
+   * - DR-42
+     - How the tester leaves test mode.
+     - choice
+     - Both resets are held low with ``scan_en`` low for two pulses of both
+       clocks, the clocks stop low, ``test_mode`` falls, and the resets stay
+       low for their minimum time with the clocks running. The tables are
+       loaded again.
+     - text only; no simulation leaves test mode (DR-29)

@@ -322,6 +322,11 @@ Not covered
   reference ties it low.
 * The sequence that leaves test mode (doc/interface.rst, Test) is not
   simulated, and the switching of ``test_mode`` is not timed.
+* No mode's SDC sets a slew limit, so no clock-pin slew is held to one. The
+  tree's pins are held to Liberty's limits by sign-off's ``electrical``
+  check and to 150 ps at typ_1p20V_25C by its ``clocks`` check, and ``make
+  slew-report`` lists the worst ratios in ``func`` and ``capture``
+  (runs/slew_report.txt, runs/slew_report_capture.txt).
 * The DUT runs only at the released ``KNOTS`` = 5 in the bench. The other
   values are built and linted by ``make param-check`` and checked through
   the model's own cross-check.
