@@ -78,22 +78,24 @@ SDC.
 the hand-off netlist, one SPEF and the cell and SRAM Liberty, at the slow
 and fast corners, once with the views' parasitics and once with sign-off's.
 A warning while the SDC is read fails the check. Every object matched. At
-the slow corner the worst slacks agree with sign-off within 0.4 ps, and at
-the fast corner within 8.8 ps, setup and hold. Sign-off refers port budgets
+the slow corner the worst slacks agree with sign-off within 1 ps, and at
+the fast corner within 8.8 ps, setup and hold, in every mode. Sign-off refers port budgets
 at the fast corner to the register nearest that corner's mean arrival, and
 the hand-off SDCs to the slow corner's, so port setup and hold there can
 differ; the block has more than 3.8 ns of setup slack at that corner. (In
 release 1.1 port setup at the fast corner differed by up to 31 ps.) Figures
-of run 36 (release 1.4), in ns, with the views' parasitics:
+of run 44 (release 1.5), in ns, with the views' parasitics:
 
-=====  ============  ===============  ===========  ===========
-Mode   Check         Corner           Hand-off     Sign-off
-=====  ============  ===============  ===========  ===========
-func   setup         slow_1p08V_125C  +0.940553    +0.940552
-func   hold          fast_1p32V_m40C  +0.030881    +0.033958
-shift  setup         slow_1p08V_125C  +26.883417   +26.883416
-shift  hold          fast_1p32V_m40C  +0.030881    +0.033958
-=====  ============  ===============  ===========  ===========
+=======  ============  ===============  ===========  ===========
+Mode     Check         Corner           Hand-off     Sign-off
+=======  ============  ===============  ===========  ===========
+func     setup         slow_1p08V_125C  +0.940535    +0.940535
+func     hold          fast_1p32V_m40C  +0.030685    +0.033481
+shift    setup         slow_1p08V_125C  +26.883398   +26.883399
+shift    hold          fast_1p32V_m40C  +0.030685    +0.033480
+capture  setup         slow_1p08V_125C  +23.437615   +23.437616
+capture  hold          fast_1p32V_m40C  +0.030685    +0.033481
+=======  ============  ===============  ===========  ===========
 
 Abstract
 ~~~~~~~~
@@ -163,21 +165,21 @@ reset is asserted. The two trees are built to the same insertion delay, and
 the SRAM clock pins hang on a branch of their own that clocks them about
 1.0 ns earlier than the registers at the slow corner. The insertion delays
 below are the rising arrivals from each clock pin, without OCV derates, on
-the routed block with sign-off's parasitics (``make integration-figures``,
-runs/integration_figures.txt).
+the routed block of release 1.5 with sign-off's parasitics (run 44, ``make
+integration-figures``, runs/integration_figures.txt).
 
 =================  ===============  ==========================  =============
 Corner             Sinks            Insertion delay (ns)        Mean (ns)
 =================  ===============  ==========================  =============
 slow_1p08V_125C    ``clk``          1.943 to 2.287              2.081
-                   ``s_axil_aclk``  2.124 to 2.188              2.143
-                   SRAM ``A_CLK``   0.997 to 1.196              1.108
+                   ``s_axil_aclk``  2.126 to 2.190              2.145
+                   SRAM ``A_CLK``   0.997 to 1.196              1.109
 typ_1p20V_25C      ``clk``          1.190 to 1.421              1.292
-                   ``s_axil_aclk``  1.316 to 1.361              1.331
+                   ``s_axil_aclk``  1.317 to 1.362              1.332
                    SRAM ``A_CLK``   0.623 to 0.744              0.691
 fast_1p32V_m40C    ``clk``          0.779 to 0.937              0.850
-                   ``s_axil_aclk``  0.879 to 0.913              0.891
-                   SRAM ``A_CLK``   0.411 to 0.490              0.455
+                   ``s_axil_aclk``  0.880 to 0.914              0.892
+                   SRAM ``A_CLK``   0.412 to 0.490              0.455
 =================  ===============  ==========================  =============
 
 The ``clk`` row counts 4,459 register clock pins (45 of them spare
@@ -239,8 +241,8 @@ On the bench's ``workload`` run (two pixels every cycle, 212.09 Mpixel/s),
 the block draws 18.2 mW at typ_1p20V_25C. Sign-off computes it from the
 toggle counts of that run on the routed netlist, simulated without cell
 delays, so glitch power is left out. Leakage needs no activity and is given
-at every corner (``make integration-figures``). Figures of run 36 (release
-1.4), 0.002 mW above release 1.3; release 1.2 drew 17.57 mW and release
+at every corner (``make integration-figures``). Figures of run 44 (release
+1.5), the same as release 1.4 to 0.001 mW; release 1.2 drew 17.57 mW and release
 1.1 23.55 mW, 11.49 mW of it in the clock tree, whose buffers release 1.2
 sizes for power (doc/plan.rst, Clocking).
 
@@ -273,7 +275,8 @@ Release 1.4 is revision 2 of the block: ``ID[7:0]`` reads 0x02, and
 ports changes. Revision 2 is made in the metal layers of release 1.3, on 12
 of its spare cells (doc/plan.rst, Revision 2). Every layer below Metal1 is
 unchanged, and so are TopVia1 and TopMetal1, which carry the block's grid
-with Metal5 (runs/mask_diff.txt):
+with Metal5 (runs/mask_diff.txt of release 1.4; since release 1.5 that report
+compares the base with release 1.5):
 
 ==========================  ============  ===========
 Layer                       XOR (um2)     Polygons
@@ -310,7 +313,13 @@ of release 1.4 (runs/mask_diff_capture.txt):
 ==========================  ============  ===========
 Layer                       XOR (um2)     Polygons
 ==========================  ============  ===========
-MASK_ROWS
+Metal1                      0.01          1
+Via1                        0.35          11
+Metal2                      140.1         57
+Via2                        2.0           58
+Metal3                      71.0          28
+Via3                        0.07          2
+Metal4                      29.7          1
 ==========================  ============  ===========
 
 Via4, Metal5, TopVia1, TopMetal1 and every layer below Metal1 are as in

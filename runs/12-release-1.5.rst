@@ -90,3 +90,25 @@ the loaded state and is clocked once. On run 43's layout all 73,520 values
 in 148 s. The same test on the placed base (CI) compares 73,504 values and
 passes in 150 s. With two flip-flops of chain 3 swapped in the chain file it
 fails on chains 3 and 0 (293 mismatches).
+
+Clean checkout (run 44)
+-----------------------
+
+A clean clone of 4583717 ran ``make signoff`` with release 1.3's base from
+run 37 (its stage hashes unchanged) and every later stage rebuilt on 6
+threads: the synthesis of revision 2, revision 2's stage, the capture stage,
+both finishes, the views, both sign-offs and every own check, in 84 min 34 s.
+It ended with status 0::
+
+    SIGNOFF PASS monreale_dmc: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS monreale_dmc_1_3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its DEFs of revision 2 and of release 1.5 have the digests of the working
+build's (runs/eco_nets.txt, runs/eco_nets_capture.txt), so the layout
+rebuilds exactly. Every own check passed, and each fault case was rejected,
+``scan-capture-fault`` and the new scan-enable case of ``path-classes-fault``
+among them. The reports under runs/ are the ones that it wrote.
+
+CI (``.ci/run``) passed in a clean clone of 4583717 in 24 min 11 s beside
+run 44, with the capture test on the placed base (73,504 values, 0
+mismatches).

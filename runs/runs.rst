@@ -494,3 +494,14 @@ beside this table give the tool's lines and the causes.
      - 43,237
      - 725,045
      - 12-release-1.5.rst
+   * - 44
+     - revision 2 (4583717)
+     - clean checkout, ``make signoff``: SIGNOFF PASS for release 1.5 (three modes) and release 1.3, every own check passing
+     - +0.941
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 43,237
+     - 725,045
+     - 12-release-1.5.rst
