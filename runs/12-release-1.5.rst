@@ -112,3 +112,11 @@ among them. The reports under runs/ are the ones that it wrote.
 CI (``.ci/run``) passed in a clean clone of 4583717 in 24 min 11 s beside
 run 44, with the capture test on the placed base (73,504 values, 0
 mismatches).
+
+Release run (run 45)
+--------------------
+
+``signoff run signoff/monreale_dmc.toml --release`` in the same clone at
+24999c6, whose changes after 4583717 are records and documents only, ended
+``SIGNOFF PASS`` as a release, 32 checks, nothing left out, record 17 of 17,
+in 16 min 4 s. Release 1.5 is commit 24999c6.

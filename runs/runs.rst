@@ -505,3 +505,14 @@ beside this table give the tool's lines and the causes.
      - 43,237
      - 725,045
      - 12-release-1.5.rst
+   * - 45
+     - revision 2 (24999c6)
+     - ``signoff run --release`` on run 44
+     - +0.941
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 43,237
+     - 725,045
+     - 12-release-1.5.rst

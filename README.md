@@ -17,8 +17,12 @@ beside `func` and `shift`, on the layout of release 1.4. Its first timing
 found hold misses of 16 ps at both reset synchronizers, which two spare
 buffers fix in the metal layers (Metal1 to Metal4 and Via1 to Via3; Via4,
 Metal5 and every layer below Metal1 are as released in 1.4). The function
-stays revision 2 (`ID[7:0]` 0x02). The release commit and its runs are given
-in runs/12-release-1.5.rst. Release 1.4 is commit 0023a5a, release 1.3
+stays revision 2 (`ID[7:0]` 0x02). Release 1.5 is commit 24999c6, at which
+its release run ran (run 45); the commits after it add records only. A clean
+checkout ran `make signoff` to `SIGNOFF PASS` for release 1.5 with three
+modes and for release 1.3, with every own check passing (run 44), and
+`signoff run signoff/monreale_dmc.toml --release` then ended `SIGNOFF PASS`
+as a release (runs/12-release-1.5.rst). Release 1.4 is commit 0023a5a, release 1.3
 commit 3155504, release 1.2 commit 6e9b1ac, release 1.1 commit e7f1834 and
 release 1.0 commit c7baaa5. Release 1.3 keeps its own sign-off
 configuration, signoff/monreale_dmc_1_3.toml, with two modes, which passes
@@ -459,8 +463,8 @@ IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 | `make spare-report` | the spare cells by kind and area, their ties, supplies and `dont_touch`, the used spares and their nets, and each flip-flop's distance to the nearest cluster (runs/spares.txt) |
 | `make picture`, `make unit-picture` | the routed layout and the placement by unit, as PNG under runs/ |
 
-`make ci` is what CI runs (.ci/run), in about 25 minutes (24 min 53 s alone
-on 0026de7). `make signoff` takes about two hours from a clean checkout, with the
-flow on 6 threads: the base took 49 minutes in run 37, and the synthesis of
-revision 2, the stage, the views, both sign-offs and the own checks 70
-minutes in run 39. `build/` is a work folder and is not committed.
+`make ci` is what CI runs (.ci/run), in about 25 minutes (24 min 11 s on
+4583717, beside run 44). `make signoff` takes about two and a quarter hours
+from a clean checkout, with the flow on 6 threads: the base took 49 minutes in
+run 37, and the synthesis of revision 2, both metal-only stages, the views,
+both sign-offs and the own checks 85 minutes in run 44. `build/` is a work folder and is not committed.
