@@ -21,6 +21,7 @@ MAX_ROUTING_LAYER := $(call config_value,MAX_ROUTING_LAYER)
 include tb/bench.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/grade.mk
 include scripts/check_floorplan.mk
 include scripts/checks.mk
 include scripts/scan.mk

@@ -15,7 +15,11 @@ review of the scan capture procedure of release 1.5, which read the procedure
 and the plan for mode ``capture`` before its first timing run and worked
 each rule against the revision-2 netlist. Rows DR-36 to DR-42 give the
 choices of that procedure, each with the case that it settles and the test
-that holds the block to it; their severity reads "choice".
+that holds the block to it; their severity reads "choice". Rows DR-43 to
+DR-49 come from the review of the 120 MHz grade's plan, which read the plan
+and the probe of release 1.5's layout at the grade's constraints before the
+grade's first placement run, and replayed the capture-register placement on
+the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -424,3 +428,69 @@ that holds the block to it; their severity reads "choice".
        low for their minimum time with the clocks running. The tables are
        loaded again.
      - text only; no simulation leaves test mode (DR-29)
+   * - DR-43
+     - The capture-register placement kept its row fill for each macro, so
+       the registers of abutting macros (``u_row0`` and ``u_row1``,
+       ``u_row2`` and ``u_grid``) overlapped in six pairs, six registers
+       reached past the core edge, two lay outside the die, and row 0 was
+       filled to 105% of the edge, where the SRAM clock chains end.
+     - medium
+     - The rows' fill is kept for the whole strip, macros are taken from
+       west to east, a register that would pass the core edge takes the
+       next row, five sites stay free after each register, and the
+       table-read captures start in the row after the read captures. A
+       check after placement fails a capture register over 80 um from its
+       pin (250 um behind a column multiplexer).
+     - ``make grade-place`` (``scripts/capture_distance.tcl`` on
+       3_place.odb, limits 80 and 250 um); ``make capture-distance`` and
+       ``capture-distance-fault`` on the routed grade
+   * - DR-44
+     - The grade had no fix for the capture-mode hold miss at the reset
+       synchronizers' first stages (release 1.5: -0.016 ns at
+       fast_1p32V_m40C), which comes from the structure. The release 1.5
+       fix names that layout's nets and spares.
+     - medium
+     - A delay cell stands in front of each first stage from placement on
+       (``flow/reset_hold.tcl``), found by query from the reset pin.
+     - sign-off ``slack`` in ``capture`` on the grade; ``make
+       grade-path-classes``, class "capture, reset pins to synchronizers"
+   * - DR-45
+     - Nothing checked the grade's clock-network power against its 7.1 mW
+       limit, and trees of this netlist have ranged up to 6.93 mW scaled
+       to 120 MHz.
+     - medium
+     - The grade's clock-power report fails above 7.1 mW.
+     - ``make grade-clock-power``
+   * - DR-46
+     - The probe named ten ``grid_capture`` endpoints where one is a
+       table-read capture, and two groups of paths (the lanes' R4 knot
+       fraction, +0.671 ns, and the register file's clock-gate enables,
+       +0.770 ns) fell in no class.
+     - low
+     - The text is corrected, and both groups are classes of ``make
+       path-classes``.
+     - ``make grade-path-classes``, classes "lane R4 knot fraction" and
+       "register file entry clock gates"
+   * - DR-47
+     - With the capture registers moved, the spare clusters' k-means could
+       leave a flip-flop 392 um from its nearest cluster, against a reach of
+       400 um.
+     - low
+     - The spare report runs on the grade's placed database and fails over
+       400 um.
+     - ``make grade-place`` (``make spare-report`` on 3_place.odb); ``make
+       grade-spare-report`` on the routed grade
+   * - DR-48
+     - The plan called the grade's starting netlist release 1.5's, which is
+       revision 1's synthesis, and quoted release 1.5's utilization.
+     - low
+     - The text names revision 2's synthesis and the grade's own
+       utilization.
+     - ``make grade-place`` (``make check-floorplan`` on 3_place.odb)
+   * - DR-49
+     - The 90 Hz pixel rate was quoted as 223.5 Mpixel/s, and the
+       throughput goal's comment said 10% above it.
+     - low
+     - 222.75 Mpixel/s (4,400 x 2,250 x 90 / 4), and a goal of 234 Mpixel/s,
+       5% above it.
+     - sign-off ``goals`` on signoff/monreale_dmc_120.toml

@@ -840,3 +840,140 @@ gain or lose a pin routed again below Metal5, every other wire put back from
 its copy. Each of the two input nets loses its first stage's pin, whose wire
 must go, so both are routed again whole rather than given a branch. The
 spare buffers' shared tie net loses two pins for the same reason.
+
+120 MHz grade
+-------------
+
+The grade is revision 2 (``ID`` 0x02) laid out again for a core clock of
+120 MHz, so that a 90 Hz panel with the same blanking, which needs
+222.75 Mpixel/s per quarter (4,400 x 2,250 x 90 / 4), can be carried at two pixels a cycle. Release 1.5
+stays as it is beside it. The function, the latency of 12 cycles, the pins,
+the outline, the margins, the port budgets and every limit of release 1.5 are
+kept. Only the two periods change:
+
+=================  ==============  ===============================================
+SDC clock          Period          Note
+=================  ==============  ===============================================
+``clk``            8.333 ns        120 MHz
+``s_axil_aclk``    16.666 ns       exactly twice ``clk``, as the chip divides it
+``clk``, shift     40 ns           as in release 1.5
+and capture
+=================  ==============  ===============================================
+
+``s_axil_aclk`` is given as 16.666 ns rather than the rounded 16.667 ns,
+because with the rounded value the two periods have no common multiple that
+the timer finds, and it pairs edges a thousand cycles apart.
+``constraints/grade_120/func.sdc`` is written by ``make grade-sources`` from
+``constraints/func.sdc``, and ``make grade-sources-check`` fails where the two
+differ in anything but the two periods. Shift and capture use release 1.5's
+SDC files unchanged.
+
+The grade starts from revision 2's synthesis, which was mapped for area, and
+runs the whole flow on release 1.5's floorplan scripts in a flow variant of
+its own (``grade_120``, settings in ``flow/config_120.mk``). Release 1.5's base
+layers were placed from revision 1's synthesis, so the grade's netlist
+differs from theirs by revision 2's few cells (36,966 cells and 571,594 um2
+against 37,073 and 572,084 um2 before scan), about 0.02 points of
+utilization. ``make check-floorplan`` measures the grade's own figure on its
+placed database.
+
+Probe
+~~~~~
+
+Release 1.5's layout, timed by sign-off with the grade's constraints (run
+46), misses setup at slow_1p08V_125C by 0.156 ns on 10 endpoints, all of them
+grid SRAM reads, nine into ``u_sequencer/grid_capture`` and one into the
+table-read capture ``u_axil/u_engine.u_capture_grid`` (-0.023 ns). Hold and the test modes do
+not change. ``make path-classes`` on the same parasitics splits the worst path
+of each class into its parts (build figures, ns):
+
+===============================  =======  =======  ======  =========  =====  =======
+Class                            Slack    Launch   Start   Repeaters  Logic  Capture
+===============================  =======  =======  ======  =========  =====  =======
+grid SRAM read to capture        -0.156   1.254    7.711   0.857      0.005  1.955
+row SRAM read to capture         +0.034   1.256    7.703   0.655      0.006  1.930
+lane R5 horizontal blend         +0.249   2.309    0.544   0.498      5.910  1.860
+column SRAM read to capture      +0.408   1.152    6.770   0.539      0.560  1.864
+register file data to lanes      +1.149   2.126    1.309   0.177      4.935  1.906
+s_axil_aclk to clk               +1.189   2.257    0.357   3.678      2.047  1.952
+SRAM address inputs              +2.166   2.252    0.434   2.594      2.072  0.933
+===============================  =======  =======  ======  =========  =====  =======
+
+Launch and capture are the clock arrivals at the two ends, start is the
+clock-to-output or SRAM access time, and repeaters are the buffers with
+their input wires. Every other class has over 1.1 ns of slack. Two groups of
+paths fell in no class and are now classes of their own, the lanes' R4 knot
+fraction (+0.671 ns) and the sequencer's enables of the register file's
+clock gates (+0.770 ns).
+
+Each SRAM read is set by the macro's access time and by the wire to its
+capture register. At slow_1p08V_125C with the 5% derate, the 1024x32
+macros take 7.71 ns from ``A_CLK`` to ``A_DOUT``, and the capture register
+needs 0.34 ns of setup, which together with the 0.28 ns uncertainty leaves
+nothing of the 8.333 ns period. The read meets timing only because the
+SRAMs are clocked 0.70 ns before their capture registers (Clock tree). The
+placer put the capture registers beside their readers, 540 to 890 um from
+the pins, and the four repeaters on that wire cost 0.66 ns on the row reads
+and 0.86 ns on the grid reads.
+
+Fixes
+~~~~~
+
+The grade places every register that takes an SRAM's read data straight from
+its pins in the rows along that macro's pin edge, under its own pin
+(``flow/capture_place.tcl``, run before the first repair). The read
+captures of the sequencer and lanes take the rows nearest the macro and the
+table-read captures of ``u_axil`` the next ones. The registers are taken in
+the order of their pins, each in the nearest row that has room within 40 um
+of its pin along the edge, with five free sites after each for the SRAM
+clock chain's last buffer and the tree's leaf buffers. The rows are shared
+by the abutting macros of a strip and filled from west to east. A 1024x32
+macro has 62 such registers (30 of ``row_capture`` or 20 of
+``grid_capture``, and 32 table-read captures), and a 512x64 macro 96 (64 of
+``r3_profile`` and ``r3_gain``, and 32 table-read captures, each behind the
+multiplexer that picks its half of the word). The rows used are 4 to 6 on
+each macro, within 27 um of the pin edge. The six table-read banks' clock
+gates are moved to the middle of their banks. ``make grade-place`` fails if
+a capture register lies over 80 um from its pin after placement, or a
+column table-read capture over 250 um (``scripts/capture_distance.tcl``). The read path then carries under 0.1 ns
+of wire, which puts about +0.6 ns on the grid and row reads. The column
+table-read multiplexers stand midway between the two pins of their bit, about
+200 um from each, so those read nets keep a repeater or two. They have over
+1.5 ns of slack. The wire to the logic behind each capture register lies in the
+next cycle instead, which a new class of ``make path-classes`` (SRAM captures
+to the next stage) reports. Its worst paths before the change are the grid
+capture's write into the register file and the row capture's line values.
+
+The SRAM clock branch stays as in release 1.5. It clocks the macros 0.70 ns
+before their capture registers, which gives the read path that much time and
+takes it from the macro inputs. These keep over 2.1 ns of slack (address
++2.166 ns, data +3.081 ns, enables +2.794 ns in the probe), so the skew is
+paid for on both sides, and no further skew is added. Both sides are in
+``make path-classes``: the reads, the three input classes and the captures to
+the next stage.
+
+The lane R5 horizontal blend is set by its 27 levels of logic. The flow
+repairs setup at the grade's period with the 0.3 ns margin of release 1.5,
+which release 1.5's layout left at +0.25 ns without any repair for it. The
+RTL is changed only if the routed grade still misses there.
+
+The macros stay where release 1.5 has them. Once the capture registers sit at
+the pins, the distance from a macro to its reader lies in a cycle that holds
+only a wire and a write enable, so moving the grid macro nearer the register
+file would shorten a path that has slack to spare, and would change the
+floorplan of both layouts.
+
+Hold is repaired at the fast corner with the 0.03 ns margin, and the routed
+repair stage (``flow/eco_hold.tcl``) takes the rest, as in release 1.5. The
+capture mode is timed at sign-off only. Its hold miss of release 1.5
+at the reset synchronizers' first stages (Capture fix) comes from the
+structure, not from that layout, so the grade puts a delay cell
+(``sg13g2_dlygate4sd3_1``) in front of each first stage before repair
+(``flow/reset_hold.tcl``). The test_mode bypass keeps its own branch.
+
+Power scales with the clock. Release 1.5's 18.215 mW at 106 MHz gives
+20.6 mW at 120 MHz, and its clock network 6.76 mW, against the grade's
+limits of 21.6 mW and 7.1 mW. Trees of this netlist have measured 5.54 to
+6.12 mW at 106 MHz, which would scale to 6.27 to 6.93 mW. Sign-off holds the
+total, and ``make grade-clock-power`` fails above 7.1 mW on the clock
+network.

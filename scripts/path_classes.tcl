@@ -63,6 +63,9 @@ if {$step eq "table"} {
                     lassign $fields - side rank slack start end
                     lappend top($mode,$corner,$side) [list $slack $start $end]
                 }
+                makeup {
+                    set makeup([lindex $fields 1],$corner) [lrange $fields 2 end]
+                }
                 class {
                     lassign $fields - side name slack start end count
                     if {$corner eq "slow_1p08V_125C" && $side eq "max"} {
@@ -88,8 +91,9 @@ if {$step eq "table"} {
     puts $channel "Parasitics:  $input(parasitics)/CORNER.spef"
     puts $channel "Sign-off:    $input(signoff)"
     puts $channel "Libraries:   the kit's standard cells (sg13g2_stdcell revision 0.1.4) and 1024x32 SRAM, the flow's 512x64 SRAM"
-    puts $channel "Timing:      constraints/MODE.sdc, SCAN_ENABLE_FREE 0, propagated clocks, OCV, one session per mode and corner"
-    puts $channel "             scan_enable: constraints/capture.sdc with CAPTURE_SCAN_ENABLE_FREE 1, scan_en timed as a tester input"
+    puts $channel "Timing:      $input(func_sdc), $input(shift_sdc), $input(capture_sdc), SCAN_ENABLE_FREE 0,"
+    puts $channel "             propagated clocks, OCV, one session per mode and corner"
+    puts $channel "             scan_enable: $input(capture_sdc) with CAPTURE_SCAN_ENABLE_FREE 1, scan_en timed as a tester input"
     puts $channel ""
     puts $channel "Worst slack against sign-off (ns)"
     puts $channel [format "  %-8s %-17s %-6s %12s %12s %10s" Mode Corner Check "This report" Sign-off Difference]
@@ -130,6 +134,15 @@ if {$step eq "table"} {
         set hold_fast [lindex $result($name,fast_1p32V_m40C,min) 0]
         set count [lindex $result($name,slow_1p08V_125C,max) 3]
         puts $channel [format "  %-48s %-11s %+9.3f %+9.3f %+9.3f %9d" $name $class_mode($name) $setup $hold_slow $hold_fast $count]
+    }
+    puts $channel ""
+    puts $channel "Makeup of the worst setup path of each class, slow_1p08V_125C (ns)"
+    puts $channel "  launch and capture: clock arrival at the start (late) and end (early) register;"
+    puts $channel "  start: clock to output or SRAM access; repeaters: buffers and inverters with their input wires"
+    puts $channel [format "  %-48s %7s %7s %7s %9s %7s %6s %7s" Class Failing Launch Start Repeaters Logic Stages Capture]
+    foreach name $order {
+        lassign $makeup($name,slow_1p08V_125C) failing launch start repeaters logic stages capture
+        puts $channel [format "  %-48s %7d %7.3f %7.3f %9.3f %7.3f %6d %7.3f" $name $failing $launch $start $repeaters $logic $stages $capture]
     }
     puts $channel ""
     puts $channel "Asynchronous reset pins (recovery and removal)"
@@ -173,6 +186,9 @@ set classes {
     {"column SRAM read to capture" func {{cells {^u_col[01]\.u_macro$}}} {} {}}
     {"row SRAM read to capture" func {{cells {^u_row[0-2]\.u_macro$}}} {} {}}
     {"grid SRAM read to capture" func {{cells {^u_grid\.u_macro$}}} {} {}}
+    {"SRAM captures to the next stage" func
+        {{cells {^u_sequencer/(grid_capture|row_capture)\[}} {cells {^u_lane[01]/r3_(profile|gain)\[}}
+         {cells {^u_axil/u_engine\.u_capture_(row[0-2]|grid|col[01])\.data_out\[}}} {} {}}
     {"SRAM address inputs" func {} {} {{pins {\.u_macro$} {^A_ADDR\[}}}}
     {"SRAM data inputs" func {} {} {{pins {\.u_macro$} {^A_(DIN|BM)\[}}}}
     {"SRAM enable inputs" func {} {} {{pins {\.u_macro$} {^A_(MEN|WEN|REN)$}}}}
@@ -183,9 +199,11 @@ set classes {
         {{cells {^u_regfile/g_port\[\d\]\.data\[}}} {}
         {{pins {^u_lane[01]/} {^D$}}}}
     {"multiplier R4" func {} {} {{pins {^u_lane[01]/r4_scaled\[} {^D$}}}}
+    {"lane R4 knot fraction" func {} {} {{pins {^u_lane[01]/g_subpixel\[\d\]\.r4_fraction\[} {^D$}}}}
     {"lane R5 horizontal blend" func {} {} {{pins {^u_lane[01]/r5_horizontal\[} {^D$}}}}
     {"multiplier R8" func {} {} {{pins {^u_lane[01]/g_subpixel\[\d\]\.r8_product\[} {^D$}}}}
     {"multiplier R10" func {} {} {{pins {^u_lane[01]/g_subpixel\[\d\]\.r10_product\[} {^D$}}}}
+    {"register file entry clock gates" func {} {} {{pins {^u_regfile/g_entry\[\d+\]\.u_gate\.u_cell$} {^GATE$}}}}
     {"sequencer load planning" func
         {{cells {^u_sequencer/(load_line|slot_row|slot_valid)\[}}} {}
         {{pins {^u_sequencer/} {^D$}}}}
@@ -246,6 +264,9 @@ if {$mode eq "scan_enable"} {
     set signoff ""
 }
 set sdc constraints/$sdc_mode.sdc
+if {$sdc_mode eq "func"} {
+    set sdc [setting PATH_CLASSES_FUNC_SDC $sdc]
+}
 foreach file [concat $libraries [list $database $spef $sdc]] {
     if {![file isfile $file]} {
         fail "missing file $file"
@@ -322,6 +343,8 @@ set results [open $out/${mode}_$corner.tsv w]
 puts $results "input\tdatabase\t$database"
 puts $results "input\tparasitics\t$parasitics"
 puts $results "input\tsignoff\t[expr {$signoff eq "" ? "not compared" : $signoff}]"
+puts $results "input\t${mode}_sdc\t$sdc"
+puts $results "input\t${mode}_sdc\t$sdc"
 if {$signoff ne ""} {
     set channel [open $signoff r]
     set json [read $channel]
@@ -442,6 +465,69 @@ proc select {objects} {
     return $found
 }
 
+# Clock arrival at the register of a path's start or end pin, 0 at a port
+proc clock_arrival {name property} {
+    if {![llength [get_pins -quiet $name]]} {
+        return 0.0
+    }
+    set instance [get_full_name [get_cells -of_objects [get_pins $name]]]
+    foreach clock_pin {CLK A_CLK} {
+        set found [get_pins -quiet $instance/$clock_pin]
+        if {[llength $found]} {
+            return [get_property $found $property]
+        }
+    }
+    return 0.0
+}
+
+# Split a setup path into its parts
+# Launch and capture are the clock arrivals at the two registers (late and early),
+# start is the clock-to-output or access time, repeaters are buffers and inverters
+# with their input wires, and the rest of the wire and cell delay is logic. The
+# path is read whole before any pin is asked for its arrival, which can free it.
+proc makeup {path} {
+    set startpoint [get_full_name [get_property $path startpoint]]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set steps {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set kind wire
+        if {![get_property $pin is_port] && [get_property $pin direction] ne "input"} {
+            set kind [expr {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property [get_cells -of_objects $pin] ref_name]] ? "repeater" : "logic"}]
+        }
+        lappend steps [list $kind [get_property $point arrival]]
+    }
+    set previous [lindex $steps 0 1]
+    set repeaters 0.0
+    set logic 0.0
+    set stages 0
+    set wire 0.0
+    foreach step [lrange $steps 1 end] {
+        lassign $step kind arrival
+        set delay [expr {$arrival - $previous}]
+        set previous $arrival
+        switch -- $kind {
+            wire {
+                set wire [expr {$wire + $delay}]
+            }
+            repeater {
+                set repeaters [expr {$repeaters + $wire + $delay}]
+                set wire 0.0
+            }
+            logic {
+                set logic [expr {$logic + $wire + $delay}]
+                set wire 0.0
+                incr stages
+            }
+        }
+    }
+    set logic [expr {$logic + $wire}]
+    set launch [clock_arrival $startpoint arrival_max_rise]
+    set capture [clock_arrival $endpoint arrival_min_rise]
+    set start [expr {[lindex $steps 0 1] - $launch}]
+    return [list $launch $start $repeaters $logic $stages $capture]
+}
+
 # Time each class of this mode
 set empty {}
 set number 0
@@ -485,6 +571,15 @@ foreach class $classes {
         puts $results [join [list class $side $name $slack [get_full_name [get_property $worst startpoint]] \
             [get_full_name [get_property $worst endpoint]] [dict size $ends]] \t]
         append line [format " %s %+.3f ns (%d ends)" $check $slack [dict size $ends]]
+        if {$side eq "max"} {
+            set failing 0
+            foreach path $paths {
+                if {[get_property $path slack] < 0} {
+                    incr failing
+                }
+            }
+            puts $results [join [concat [list makeup $name $failing] [makeup $worst]] \t]
+        }
         if {$mode eq "scan_enable" && $slack < 0} {
             lappend errors [format "class \"%s\" misses %s by %.3f ns, which no sign-off mode times" $name $check [expr {-$slack}]]
         }
