@@ -22,6 +22,7 @@ include tb/bench.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/grade.mk
+include scripts/grade_checks.mk
 include scripts/check_floorplan.mk
 include scripts/checks.mk
 include scripts/scan.mk
@@ -43,12 +44,20 @@ help:
 	@echo "make place       synthesis, floorplan, scan, power grid and global placement"
 	@echo "make final       the flow to GDS"
 	@echo "make views       hand-off views in build/views"
-	@echo "make signoff     the whole sign-off from a clean checkout"
+	@echo "make signoff     the whole sign-off of releases 1.5 and 1.3 from a clean checkout"
+	@echo "make signoff-grade  the whole sign-off of the 120 MHz grade from a clean checkout"
 
 # Checks of every landing
 ci: signoff-function bench bench-regfile-fault xcheck xcheck-fault param-check param-check-fault no-tm2-fault \
     place check-floorplan check-floorplan-fault placed-read-ports-fault placed-scan-shift placed-scan-shift-fault \
-    placed-scan-chains placed-scan-capture placed-abstract views-rails views-pins signoff-early clock-power-fault placed-spares
+    placed-scan-chains placed-scan-capture placed-abstract views-rails views-pins signoff-early clock-power-fault placed-spares \
+    grade-committed
+
+# Grade sources and the committed grade abstract against release 1.5's
+.PHONY: grade-committed
+grade-committed:
+	$(MAKE) --no-print-directory grade-sources-check grade-sources-fault
+	$(MAKE) --no-print-directory grade-pin-compare grade-pin-compare-fault GRADE_LEF=views/grade_120/monreale_dmc.lef
 
 # Read-port and scan checks on the placed database, since CI routes nothing
 .PHONY: placed-read-ports-fault placed-scan-shift placed-scan-shift-fault placed-scan-chains placed-scan-capture \

@@ -216,3 +216,58 @@ capture-distance-fault:
 	grep -m 3 'FAIL' $(CAPTURE_DISTANCE_OUT)/fault/check.log
 	grep -q 'FAIL: u_grid u_sequencer/grid_capture lie up to 953.5 um' $(CAPTURE_DISTANCE_OUT)/fault/check.log
 	@echo "capture-distance-fault: release 1.5's distant captures were caught"
+
+# Probe: release 1.5's layout timed by sign-off with the grade's constraints
+GRADE_PROBE_OUT = build/signoff/probe$(GRADE)
+GRADE_PROBE_REPORT ?= runs/grade_$(GRADE)/probe_paths.txt
+
+.PHONY: grade-probe
+grade-probe: grade-design
+	signoff run signoff/monreale_dmc_$(GRADE).toml -D variant=rev2_capture --only parasitics,slack,clocks,sdc,constrained \
+	  --out $(GRADE_PROBE_OUT) || true
+	grep -q '"setup_slack_func_slow_1p08V_125C_ns"' $(GRADE_PROBE_OUT)/report.json
+	$(MAKE) --no-print-directory path-classes PATH_CLASSES_DB=$(CAPTURE_RESULTS)/6_final.odb \
+	  PATH_CLASSES_SPEF=$(GRADE_PROBE_OUT)/parasitics PATH_CLASSES_SIGNOFF=$(GRADE_PROBE_OUT)/report.json \
+	  PATH_CLASSES_FUNC_SDC=$(GRADE_SDC) PATH_CLASSES_OUT=build/checks/probe$(GRADE)_paths \
+	  PATH_CLASSES_REPORT=$(GRADE_PROBE_REPORT)
+
+# Worst routed paths of the grade by class
+GRADE_SIGNOFF_OUT ?= build/signoff/monreale_dmc_$(GRADE)
+
+.PHONY: grade-path-classes
+grade-path-classes:
+	$(MAKE) --no-print-directory path-classes PATH_CLASSES_DB=$(GRADE_RESULTS)/6_final.odb \
+	  PATH_CLASSES_SPEF=$(GRADE_SIGNOFF_OUT)/parasitics PATH_CLASSES_SIGNOFF=$(GRADE_SIGNOFF_OUT)/report.json \
+	  PATH_CLASSES_FUNC_SDC=$(GRADE_SDC) PATH_CLASSES_OUT=build/checks/grade$(GRADE)_paths \
+	  PATH_CLASSES_REPORT=runs/grade_$(GRADE)/paths.txt
+
+# Picture of the grade's routed layout
+.PHONY: grade-picture
+grade-picture:
+	mkdir -p runs/grade_$(GRADE)
+	PICTURE_DB=$(GRADE_RESULTS)/6_final.odb PICTURE_PNG=runs/grade_$(GRADE)/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	convert runs/grade_$(GRADE)/layout.png -colors 64 -strip PNG8:runs/grade_$(GRADE)/layout.png
+
+# Placement picture of the grade by unit
+.PHONY: grade-unit-picture
+grade-unit-picture:
+	mkdir -p runs/grade_$(GRADE)
+	UNIT_PICTURE_DB=$(GRADE_RESULTS)/6_final.odb UNIT_PICTURE_PNG=runs/grade_$(GRADE)/placement_units.png \
+	  openroad -python scripts/unit_picture.py
+
+# Whole sign-off of the grade
+# Every stage of the grade is rebuilt where its inputs changed, and every check runs
+# even when an earlier one fails. Release 1.5's layout is needed too, for the capture
+# distances before and after.
+.PHONY: signoff-grade
+signoff-grade: grade grade-design final
+	status=0; \
+	$(MAKE) --no-print-directory grade-views || status=1; \
+	signoff run signoff/monreale_dmc_$(GRADE).toml --out $(GRADE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory grade-reports || status=1; \
+	$(MAKE) --no-print-directory grade-path-classes path-classes-fault PATH_CLASSES_DB=$(GRADE_RESULTS)/6_final.odb \
+	  PATH_CLASSES_SPEF=$(GRADE_SIGNOFF_OUT)/parasitics PATH_CLASSES_SIGNOFF=$(GRADE_SIGNOFF_OUT)/report.json \
+	  PATH_CLASSES_FUNC_SDC=$(GRADE_SDC) CHECKS_OUT=build/grade_$(GRADE)/checks || status=1; \
+	$(MAKE) --no-print-directory capture-distance capture-distance-fault grade-sources-check grade-sources-fault || status=1; \
+	exit $$status

@@ -3,6 +3,16 @@
 VIEWS_OUT ?= build/views
 VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_TARGET ?= views
+VIEWS_FUNC_SDC ?= constraints/func.sdc
+VIEWS_SHIFT_SDC ?= constraints/shift.sdc
+VIEWS_CAPTURE_SDC ?= constraints/capture.sdc
+
+# Name the target and the source constraints in the views' headers
+views-build handoff-sdc: export VIEWS_TARGET := $(VIEWS_TARGET)
+handoff-sdc: export VIEWS_FUNC_SDC := $(VIEWS_FUNC_SDC)
+handoff-sdc: export VIEWS_SHIFT_SDC := $(VIEWS_SHIFT_SDC)
+handoff-sdc: export VIEWS_CAPTURE_SDC := $(VIEWS_CAPTURE_SDC)
 
 .PHONY: views views-build
 
@@ -14,7 +24,7 @@ views: final
 views-build:
 	mkdir -p $(VIEWS_OUT)/work
 	cp $(VIEWS_GDS) $(VIEWS_OUT)/monreale_dmc.gds
-	sed '/^set_driving_cell /d' constraints/func.sdc > $(VIEWS_OUT)/work/func_undriven.sdc
+	sed '/^set_driving_cell /d' $(VIEWS_FUNC_SDC) > $(VIEWS_OUT)/work/func_undriven.sdc
 	for corner in slow fast; do \
 	  VIEWS_CORNER=$$corner VIEWS_OUT=$(VIEWS_OUT) VIEWS_ODB=$(VIEWS_ODB) \
 	  VIEWS_SDC=$(VIEWS_OUT)/work/func_undriven.sdc \

@@ -14,6 +14,21 @@ monreale_dmc,setup_slack_ns,0.940535
 monreale_dmc,synth_cells,36966
 monreale_dmc,timed_endpoints,29681
 monreale_dmc,wire_length_um,2.5743e+06
+monreale_dmc_120,bench_latency_cycles,12
+monreale_dmc_120,bench_mpixels_per_s,240.01
+monreale_dmc_120,cell_area_um2,729030
+monreale_dmc_120,core_area_um2,2.66724e+06
+monreale_dmc_120,die_area_um2,2.73884e+06
+monreale_dmc_120,excepted_endpoints,8
+monreale_dmc_120,exceptions,10
+monreale_dmc_120,hold_slack_ns,0.031864
+monreale_dmc_120,max_delays_ns,4
+monreale_dmc_120,period_ns,8.333
+monreale_dmc_120,power_mw,20.9584
+monreale_dmc_120,setup_slack_ns,0.220251
+monreale_dmc_120,synth_cells,36966
+monreale_dmc_120,timed_endpoints,29681
+monreale_dmc_120,wire_length_um,2.82946e+06
 monreale_dmc_1_3,bench_latency_cycles,12
 monreale_dmc_1_3,bench_mpixels_per_s,212.09
 monreale_dmc_1_3,cell_area_um2,725045

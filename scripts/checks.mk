@@ -58,6 +58,9 @@ param-check-fault:
 READ_PORTS_DB ?= $(CHECKS_RESULTS)/6_final.odb
 READ_PORTS_SPEF ?= $(if $(filter %6_final.odb,$(READ_PORTS_DB)),$(wildcard $(dir $(READ_PORTS_DB))6_final.spef))
 READ_PORTS_REPORT ?= $(CHECKS_OUT)/read_ports/read_ports.txt
+READ_PORTS_FUNC_SDC ?= constraints/func.sdc
+
+read-ports: export READ_PORTS_SDC := $(READ_PORTS_FUNC_SDC)
 
 read-ports:
 	READ_PORTS_DB=$(READ_PORTS_DB) READ_PORTS_SPEF=$(READ_PORTS_SPEF) READ_PORTS_REPORT=$(READ_PORTS_REPORT) \

@@ -9,10 +9,12 @@ CLOCK_POWER_REPORT ?= runs/clock_power.txt
 CLOCK_POWER_LABEL ?= $(CLOCK_POWER_ODB)
 CLOCK_POWER_OUT ?= build/checks/clock_power
 CLOCK_POWER_BASELINE = runs/clock_power_1.1.txt
+CLOCK_POWER_SDC ?= constraints/func.sdc
 
 .PHONY: clock-power clock-power-fault
 
 # Split the clock network's power on the workload, with sign-off's parasitics and activity
+clock-power: export CP_SDC := $(CLOCK_POWER_SDC)
 clock-power:
 	@mkdir -p $(CLOCK_POWER_OUT)
 	CP_ODB=$(CLOCK_POWER_ODB) CP_SPEF=$(CLOCK_POWER_SPEF) CP_ACTIVITY=$(CLOCK_POWER_ACTIVITY) \
@@ -49,6 +51,7 @@ CLOCK_TRACE_REPORT ?= runs/clock_trace.txt
 CLOCK_TRACE_SPEF ?= $(CLOCK_POWER_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 .PHONY: clock-trace
+clock-trace: export TRACE_SDC := $(CLOCK_POWER_SDC)
 clock-trace:
 	@mkdir -p $(CLOCK_POWER_OUT)
 	TRACE_ODB=$(CLOCK_POWER_ODB) TRACE_SPEF=$(CLOCK_TRACE_SPEF) TRACE_REPORT=$(CLOCK_TRACE_REPORT) \

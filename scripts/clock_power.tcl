@@ -115,6 +115,22 @@ if {![array exists ::so::activity] || [array size ::so::activity] == 0} {
     fail "$activity sets no activity"
 }
 
+# Check the workload's clock rates against the constraints
+# The activity counts transitions per second, so a workload simulated at another
+# period would give the power of that other clock without any warning.
+foreach port {clk s_axil_aclk} {
+    if {![info exists ::so::activity($port)]} {
+        fail "$activity gives no activity for the clock port $port"
+    }
+    set period [get_property [get_clocks $port] period]
+    set workload_mhz [expr {[lindex $::so::activity($port) 0] / 2.0 / 1e6}]
+    set sdc_mhz [expr {1e3 / $period}]
+    if {abs($workload_mhz / $sdc_mhz - 1.0) > 0.005} {
+        fail [format "the workload clocks %s at %.2f MHz, and %s at %.2f MHz" $port $workload_mhz $sdc $sdc_mhz]
+    }
+    puts [format "clock-power: %s at %.2f MHz in the workload and in %s" $port $workload_mhz $sdc]
+}
+
 set scene [sta::cmd_scene]
 proc plain {object} {
     return [string map {\\ {}} [get_full_name $object]]

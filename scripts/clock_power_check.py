@@ -2,7 +2,8 @@
 """Check a report of scripts/clock_power.tcl.
 
 Every section must be there and every line must parse; the kinds must add up to the
-clock network's row. Prints the clock network's total and exits 1 on any fault.
+clock network's row. Prints the clock network's total and exits 1 on any fault, and
+on a total over the limit given with --max-mw.
 """
 
 import re
@@ -71,9 +72,14 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 2:
-        fail("usage: clock_power_check.py REPORT")
-    path = sys.argv[1]
+    arguments = sys.argv[1:]
+    limit = None
+    if len(arguments) == 3 and arguments[0] == "--max-mw":
+        limit = float(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) != 1:
+        fail("usage: clock_power_check.py [--max-mw LIMIT] REPORT")
+    path = arguments[0]
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -132,7 +138,10 @@ def main():
     # Each row is rounded to 1 uW.
     if abs(summed - network[-1]) > 0.001 * len(KINDS) or abs(network[-1] - total) > 0.0005:
         fail(f"{path}: the kinds add up to {summed:.3f} mW, the network row says {network[-1]:.3f} and the total {total:.3f}")
-    print(f"clock-power-check: {path}: {len(lines)} lines parsed, clock network {total:.3f} mW")
+    if limit is not None and total > limit:
+        fail(f"{path}: clock network {total:.3f} mW, over the limit of {limit:.3f} mW")
+    print(f"clock-power-check: {path}: {len(lines)} lines parsed, clock network {total:.3f} mW"
+          + (f", limit {limit:.3f} mW" if limit is not None else ""))
 
 
 if __name__ == "__main__":

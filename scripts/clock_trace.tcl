@@ -5,9 +5,10 @@ source [file dirname [info script]]/report_common.tcl
 
 set odb [setting TRACE_ODB ""]
 set spef [setting TRACE_SPEF ""]
+set sdc [setting TRACE_SDC constraints/func.sdc]
 set report_file [setting TRACE_REPORT runs/clock_trace.txt]
 set corner slow_1p08V_125C
-foreach file [list $odb $spef] {
+foreach file [list $odb $spef $sdc] {
     if {![file exists $file]} {
         fail "missing file $file"
     }
@@ -46,7 +47,7 @@ if {[llength $unannotated_clock] > 0} {
 }
 set ::clock_tree_built 1
 set ::env(SCAN_ENABLE_FREE) 0
-read_sdc constraints/func.sdc
+read_sdc $sdc
 unset_timing_derate
 
 # Walk each flip-flop's clock up to its gate

@@ -5,10 +5,12 @@ FIGURES_SPEF_DIR ?= $(SIGNOFF_OUT)/monreale_dmc/parasitics
 FIGURES_OUT ?= build/integration
 FIGURES_REPORT ?= runs/integration_figures.txt
 FIGURES_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+FIGURES_FUNC_SDC ?= constraints/func.sdc
 
 .PHONY: integration-figures
 
 # Clock insertion and leakage at each corner, one session a corner
+integration-figures: export FIGURES_SDC := $(FIGURES_FUNC_SDC)
 integration-figures:
 	mkdir -p $(FIGURES_OUT)
 	for corner in $(FIGURES_CORNERS); do \

@@ -3,6 +3,7 @@
 set corner $::env(FIGURES_CORNER)
 set spef $::env(FIGURES_SPEF)
 set out $::env(FIGURES_OUT)
+set sdc [expr {[info exists ::env(FIGURES_SDC)] ? $::env(FIGURES_SDC) : "constraints/func.sdc"}]
 puts "integration-figures: $corner corner"
 
 # Read the corner's libraries, the routed block and sign-off's parasitics
@@ -19,7 +20,7 @@ read_spef $spef
 
 set ::clock_tree_built 1
 set ::env(SCAN_ENABLE_FREE) 0
-read_sdc constraints/func.sdc
+read_sdc $sdc
 
 # Report insertion without the OCV derates, as sign-off's clock figures are
 unset_timing_derate

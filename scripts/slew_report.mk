@@ -14,6 +14,10 @@ SLEW_REPORT_RUN = openroad -no_init -no_splash -threads 4 -exit scripts/slew_rep
 # Report the worst slews and the longest nets at one corner, in func and in capture
 # Capture drives the reset nets from the pins through the test_mode bypass.
 SLEW_CAPTURE_REPORT ?= runs/slew_report_capture.txt
+SLEW_FUNC_SDC ?= constraints/func.sdc
+
+# Pass the functional constraints, which the capture run replaces with its own
+slew-report slew-report-fault: export SLEW_SDC := $(SLEW_FUNC_SDC)
 
 slew-report:
 	SLEW_ODB=$(SLEW_ODB) SLEW_SPEF=$(SLEW_SPEF) SLEW_REPORT=$(SLEW_REPORT) SLEW_CORNER=$(SLEW_CORNER) \

@@ -28,3 +28,32 @@ scheme = "other"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["capture"]
 reason = "in capture the test_mode bypass takes each reset pin to the synchronous reset of its logic (s_axil_aresetn also to the table engine and STATUS in the clk domain); the tester changes it in the input window like any data input, and capture.sdc times it from the port with the tester budget"
+
+# Committed hand-off views of the grade, built again by make grade-views
+[[rebuilt]]
+committed = "views/grade_120/monreale_dmc.lef"
+built = "build/views_120/monreale_dmc.lef"
+
+[[rebuilt]]
+committed = "views/grade_120/monreale_dmc_slow.lib"
+built = "build/views_120/monreale_dmc_slow.lib"
+
+[[rebuilt]]
+committed = "views/grade_120/monreale_dmc_fast.lib"
+built = "build/views_120/monreale_dmc_fast.lib"
+
+[[rebuilt]]
+committed = "views/grade_120/monreale_dmc_func.sdc"
+built = "build/views_120/monreale_dmc_func.sdc"
+
+[[rebuilt]]
+committed = "views/grade_120/monreale_dmc_shift.sdc"
+built = "build/views_120/monreale_dmc_shift.sdc"
+
+[[rebuilt]]
+committed = "views/grade_120/monreale_dmc_capture.sdc"
+built = "build/views_120/monreale_dmc_capture.sdc"
+
+[[rebuilt]]
+committed = "views/grade_120/monreale_dmc_scan_chains.txt"
+built = "build/views_120/monreale_dmc_scan_chains.txt"

@@ -1,0 +1,70 @@
+120 MHz grade
+=============
+
+The grade lays revision 2 out again for a core clock of 8.333 ns and a
+register clock of 16.666 ns, beside release 1.5, which stays as released. The
+plan and its figures are in doc/plan.rst, 120 MHz grade, and the review of
+the plan in doc/design_review.rst, DR-43 to DR-49.
+
+Probe (run 46)
+--------------
+
+``make grade-probe`` times release 1.5's layout with the grade's constraints
+(``signoff run signoff/monreale_dmc_120.toml -D variant=rev2_capture --only
+parasitics,slack,clocks,sdc,constrained``)::
+
+    FAIL  slack        44 of 45 items passed, 49 s
+        fail setup/func/slow_1p08V_125C: -0.15646 ns (at least 0), u_grid.u_macro/A_DOUT[0] to u_sequencer/grid_capture[0]$_DFF_P_/D; 10 of 9786 endpoints miss, by 0.8388 ns in all
+
+Only the grid reads miss. Hold is unchanged (+0.033 ns at the fast corner),
+and shift and capture are not touched by the periods. ``make path-classes``
+on the same parasitics (runs/grade_120/probe_paths.txt) splits each class's
+worst path::
+
+    Class                                            Failing  Launch   Start Repeaters   Logic Stages Capture
+    row SRAM read to capture                               0   1.256   7.703     0.655   0.006      0   1.930
+    grid SRAM read to capture                             10   1.254   7.711     0.857   0.005      0   1.955
+
+The read is the macro's access time, 7.71 ns with the derate, plus the wire
+to a capture register 630 to 950 um away, which carries four repeaters. The
+SRAMs are clocked 0.70 ns before their capture registers, and that skew is
+all that makes the read fit at 106 MHz.
+
+Review
+------
+
+One fresh review read the plan and the probe before the first placement run
+and gave three medium and four low findings (DR-43 to DR-49). The capture
+placement as first written overlapped the registers of abutting macros and
+put some outside the core, nothing fixed the capture-mode hold at the reset
+synchronizers, and nothing checked the clock-network power limit. All seven
+were fixed before placement, except the clock-power check, which runs on the
+routed grade.
+
+Placement and global route (runs 47 and 48)
+-------------------------------------------
+
+Run 47 is the grade's flow with the capture registers at their pins. Run 48
+is the same flow without ``flow/capture_place.tcl``, as a control, stopped
+after global route. Both start from the same floorplan. Slacks are the
+flow's own at slow_1p08V_125C on placement parasitics after global route:
+
+==============================  ===========  =================
+Figure                          Run 47       Run 48 (control)
+==============================  ===========  =================
+utilization at placement        55.97%       not measured
+grid SRAM read                  +1.075 ns    +0.260 ns
+row SRAM reads (worst macro)    +0.945 ns    +0.350 ns
+column SRAM reads               +1.303 ns    +0.860 ns
+captures to the next stage      +2.143 ns    +2.556 ns
+SRAM address inputs             +2.315 ns    +2.216 ns
+worst path (flow's report)      +0.32 ns     +0.27 ns
+global route overflow           0            0
+==============================  ===========  =================
+
+The capture registers lie 8 to 73 um from their pins after placement, and
+the column table-read captures, behind their multiplexers, 162 to 226 um
+(``make grade-place``). Every spare flip-flop's reach holds (373 um at most
+against 400 um). With the reads out of the way, both runs are set by the lane
+R5 horizontal blend (``u_lane1/r4_vertical`` to ``r5_horizontal``), the
+class with the deepest logic. Run 47 was routed.
