@@ -399,3 +399,56 @@ netlist, the parasitics and ``monreale_dmc_capture.sdc``, or hold the chip's
 test paths to the same budgets. The SRAM read data are unknown in the capture
 cycle, and load and unload overwrite the tables, which must be loaded again
 after a test.
+
+120 MHz grade
+-------------
+
+The 120 MHz grade is the same block, revision 2, laid out again for a core
+clock of 8.333 ns. Its abstract has every pin of release 1.5's at the same
+name, layer, shape and position, and the same size and obstructions, so a
+chip can place either grade in the same site with the same routes (``make
+grade-pin-compare``). Its views are built by ``make grade-views`` into
+build/views_120/, and the abstract, the two timing models, the three hand-off
+SDCs and the scan chain file are committed under views/grade_120/ and
+compared by the grade's sign-off. The netlist, the timing models, the
+parasitics and the scan chain order are the grade's own. A chip must use the
+set that belongs to the layout that it places.
+
+``clk`` runs at 120 MHz (8.333 ns), and ``s_axil_aclk`` at half that rate.
+Its period is exactly twice the core period, 16.666 ns, because the chip
+divides it from the same source. Scan shift and capture stay at 25 MHz, and
+the test procedure, the budgets, the resets and the supplies are those of
+release 1.5. Insertion delays are the rising arrivals from each clock pin
+without OCV derates, with sign-off's parasitics (run 47, ``make
+grade-integration-figures``, runs/grade_120/integration_figures.txt):
+
+=================  ===============  ==========================  =============
+Corner             Sinks            Insertion delay (ns)        Mean (ns)
+=================  ===============  ==========================  =============
+slow_1p08V_125C    ``clk``          2.065 to 2.420              2.199
+                   ``s_axil_aclk``  2.197 to 2.256              2.220
+                   SRAM ``A_CLK``   0.949 to 1.210              1.070
+typ_1p20V_25C      ``clk``          1.278 to 1.496              1.360
+                   ``s_axil_aclk``  1.363 to 1.402              1.379
+                   SRAM ``A_CLK``   0.586 to 0.748              0.662
+fast_1p32V_m40C    ``clk``          0.832 to 0.980              0.890
+                   ``s_axil_aclk``  0.911 to 0.940              0.926
+                   SRAM ``A_CLK``   0.378 to 0.486              0.429
+=================  ===============  ==========================  =============
+
+On the bench's ``workload`` run at 8.333 ns (240.01 Mpixel/s) the grade
+draws 20.96 mW at typ_1p20V_25C (run 47):
+
+==========================  ===========
+Group (typ_1p20V_25C)       Power (mW)
+==========================  ===========
+clock tree                  7.10
+registers                   9.35
+combinational logic         2.97
+SRAM macros                 1.54
+total                       20.96
+==========================  ===========
+
+Leakage is 60.3 uW at slow_1p08V_125C, 12.2 uW at typ_1p20V_25C and
+26.8 uW at fast_1p32V_m40C. The static drop is 0.069% on ``VSS`` with the
+feed points of release 1.5.

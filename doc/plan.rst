@@ -977,3 +977,31 @@ limits of 21.6 mW and 7.1 mW. Trees of this netlist have measured 5.54 to
 6.12 mW at 106 MHz, which would scale to 6.27 to 6.93 mW. Sign-off holds the
 total, and ``make grade-clock-power`` fails above 7.1 mW on the clock
 network.
+
+Result
+~~~~~~
+
+The routed grade (run 47) meets setup at 120 MHz with +0.220 ns and hold
+with +0.032 ns at the fast corner, and signs off in all three modes. The
+reads moved off the critical path as planned (``make grade-path-classes``,
+runs/grade_120/paths.txt):
+
+===============================  ===========  ========
+Class, setup at slow_1p08V_125C  Probe        Grade
+===============================  ===========  ========
+grid SRAM read to capture        -0.156 ns    +0.992 ns
+row SRAM read to capture         +0.034 ns    +0.869 ns
+column SRAM read to capture      +0.408 ns    +1.194 ns
+SRAM captures to the next stage  +2.137 ns    +2.224 ns
+SRAM address inputs              +2.166 ns    +1.762 ns
+register file entry clock gates  +0.770 ns    +0.220 ns
+===============================  ===========  ========
+
+The row and grid reads now carry no repeater, and the captures' next stage
+kept its slack, since its worst path is set by the R4 multiplier's logic
+(4.43 ns over 19 stages), not by the wire from the macro edge. The SRAMs are
+clocked 0.73 to 0.97 ns before their read captures at the slow corner, which the address inputs pay for with 0.40 ns less slack
+than in the probe. The worst path of the grade is the sequencer's
+``load_hold`` to the register file's clock-gate enables, whose wire crosses
+the register file. The clock network draws 7.098 mW, which meets its limit
+with 2 uW to spare (runs/13-grade-120.rst).

@@ -68,3 +68,64 @@ the column table-read captures, behind their multiplexers, 162 to 226 um
 against 400 um). With the reads out of the way, both runs are set by the lane
 R5 horizontal blend (``u_lane1/r4_vertical`` to ``r5_horizontal``), the
 class with the deepest logic. Run 47 was routed.
+
+Clock gates of the table-read banks (run 49)
+--------------------------------------------
+
+``flow/capture_place.tcl`` moves each table-read bank's clock gate to the
+middle of its registers, so that the ungated clock, not the gated one, runs
+to the macro edge. Run 49 left the gates where the placer put them, with the
+rest of run 47 unchanged, and stopped after the tree. On the tree stage's
+placement estimate (``scripts/clock_power.tcl`` with run 47's sign-off
+activity at 120 MHz) the clock network drew 7.059 mW against run 47's
+7.104 mW, but the flow's worst setup slack after the tree fell from +0.43 ns
+to +0.10 ns. The gates stay moved, and the 45 uW went unspent.
+
+Routed grade and sign-off (run 47)
+----------------------------------
+
+Detailed routing ended with 0 violations, and the routed repair stage found
+nothing to repair::
+
+    eco_hold: routed, slow setup slack 0.220 ns at u_regfile/g_entry[22].u_gate.u_cell/GATE
+    eco_hold: routed, fast hold slack 0.032 ns at u_lane0/g_knot[0].r4_column[3]$_DFF_P_/D
+    eco_hold: nothing to repair
+
+``signoff run signoff/monreale_dmc_120.toml`` passed every check but
+``rebuilt`` (the views were not committed yet) and ``record`` (no rows yet)::
+
+    figures: bench_mpixels_per_s=240.01 bench_latency_cycles=12 synth_cells=36966 ... power_mw=20.958
+      period_ns=8.333 setup_slack_ns=0.22025 hold_slack_ns=0.031864 timed_endpoints=29681 exceptions=10
+
+The views were then built (``make grade-views``), committed under
+views/grade_120/, and the figures recorded (``--record``). ``make
+grade-pin-compare`` finds all 272 pins and the size of the grade's abstract
+equal to release 1.5's. The two abstracts differ only in their generator
+line.
+
+================================  ==================  ===================
+Class (slow_1p08V_125C, setup)    1.5's layout, probe  Grade, run 47
+================================  ==================  ===================
+grid SRAM read to capture         -0.156 ns            +0.992 ns
+row SRAM read to capture          +0.034 ns            +0.869 ns
+column SRAM read to capture       +0.408 ns            +1.194 ns
+SRAM captures to the next stage   +2.137 ns            +2.224 ns
+SRAM address inputs               +2.166 ns            +1.762 ns
+register file entry clock gates   +0.770 ns            +0.220 ns
+lane R5 horizontal blend          +0.249 ns            +0.616 ns
+s_axil_aclk to clk                +1.189 ns            +0.752 ns
+================================  ==================  ===================
+
+The reads now carry no repeater (row and grid) or one (column table reads),
+and the worst path of the block moved to the register file's clock-gate
+enables, whose wire from the sequencer crosses the register file
+(3.0 ns of repeaters). The address inputs pay for the SRAMs' earlier clock
+(their capture clock is 1.13 ns, against 1.98 ns at the read captures).
+The capture distances are in runs/grade_120/capture_distance.txt: the read
+captures lie 8 to 66 um from their pins, against 13 to 954 um in release 1.5.
+
+Power at 120 MHz on the workload is 20.96 mW, of which the clock network
+draws 7.098 mW (``make grade-clock-power``), 2 uW under its limit of
+7.1 mW. Against release 1.5 scaled to 120 MHz (6.76 mW), the tree has 47
+more balancing buffers (+0.26 mW) and 17 more repeaters (+0.16 mW), which
+the clock reaching six bands of capture registers at the macro edges needs.

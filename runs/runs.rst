@@ -516,3 +516,47 @@ beside this table give the tool's lines and the causes.
      - 43,237
      - 725,045
      - 12-release-1.5.rst
+   * - 46
+     - revision 2, 120 MHz constraints (27100eb)
+     - probe: sign-off timing of release 1.5's layout at 8.333 ns (``make grade-probe``)
+     - -0.156
+     - -0.839
+     - +0.033
+     - 0
+     - not run
+     - 43,237
+     - 725,045
+     - 13-grade-120.rst
+   * - 47
+     - revision 2, 120 MHz grade (ac8917f)
+     - grade flow with the capture registers at their pins, routed, sign-off of three modes
+     - +0.220
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 43,343
+     - 729,030
+     - 13-grade-120.rst
+   * - 48
+     - revision 2, 120 MHz grade (27100eb)
+     - control without the capture placement, global route (flow's estimate)
+     - +0.27
+     - 0
+     - +0.03
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - 13-grade-120.rst
+   * - 49
+     - revision 2, 120 MHz grade (ac8917f)
+     - table-read clock gates left in place, tree (flow's estimate)
+     - +0.10
+     - 0
+     - +0.03
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - 13-grade-120.rst

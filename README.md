@@ -11,7 +11,18 @@ at 106 MHz with six SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.5, revision 2, signed off with scan capture timed.**
+**Status: release 1.6, revision 2 in two speed grades, 106 MHz (release 1.5)
+and 120 MHz, both signed off.** Release 1.6 adds a 120 MHz grade of the same
+function beside release 1.5, pin for pin compatible with it, laid out again
+from revision 2's synthesis in its own flow variant (`grade_120`) on the
+same outline, pins, margins and budgets. Release 1.5 is unchanged. The
+grade's sign-off configuration is signoff/monreale_dmc_120.toml with modes
+`func` (8.333 ns and 16.666 ns), `shift` and `capture`, and its views are
+committed in views/grade_120/. `make signoff` signs off release 1.5 and
+release 1.3 from a clean checkout, and `make signoff-grade` signs off the
+grade (runs/13-grade-120.rst). The picture above is release 1.5, and
+runs/grade_120/layout.png is the grade.
+
 Release 1.5 times the scan test's capture cycle as a third mode, `capture`,
 beside `func` and `shift`, on the layout of release 1.4. Its first timing
 found hold misses of 16 ps at both reset synchronizers, which two spare
@@ -27,10 +38,87 @@ commit 3155504, release 1.2 commit 6e9b1ac, release 1.1 commit e7f1834 and
 release 1.0 commit c7baaa5. Release 1.3 keeps its own sign-off
 configuration, signoff/monreale_dmc_1_3.toml, with two modes, which passes
 on the same base, and `make base-digest` holds that base to release 1.3's
-digest. The read-port report of the routed database is runs/read_ports.txt.
-The hand-off views are built by `make views` and described in
+digest. The read-port report of the routed database is runs/read_ports.txt
+(runs/grade_120/read_ports.txt for the grade).
+The hand-off views are built by `make views` (`make grade-views`) and described in
 doc/integration.rst. The abstract, the timing models, the three hand-off
-SDCs and the scan chain order are committed in views/.
+SDCs and the scan chain order are committed in views/ (views/grade_120/).
+
+## Changes in release 1.6
+
+- A probe timed release 1.5's layout with the grade's constraints: setup
+  missed by 0.156 ns on 10 grid SRAM reads, all set by the wire from the
+  macro to capture registers 630 to 950 um away (runs/grade_120/probe_paths.txt).
+- The grade places every register that takes an SRAM's read data from its
+  pins in the rows along that macro's pin edge (flow/capture_place.tcl,
+  before the first repair), with the table-read banks' clock gates beside
+  their registers, and puts a delay cell in front of each reset
+  synchronizer's first stage (flow/reset_hold.tcl), which holds capture-mode
+  hold there in any layout. The SRAMs keep release 1.5's early clock branch.
+- The grade's functional SDC, constraints/grade_120/func.sdc, and its
+  sign-off settings are generated from release 1.5's, and `make
+  grade-sources-check` fails where the SDC differs in anything but the two
+  periods. Shift and capture keep release 1.5's SDC files.
+- A fresh review of the grade's plan gave three medium and four low findings
+  (doc/design_review.rst, DR-43 to DR-49), fixed before the first placement.
+- `make path-classes` splits each class's worst setup path into clock
+  arrivals, start, repeaters and logic, and has three new classes (SRAM
+  captures to the next stage, the lanes' R4 knot fraction, the register
+  file's clock-gate enables). `make capture-distance` reports each capture
+  register's distance from its pin in both layouts and fails the grade above
+  80 um (250 um behind a multiplexer). `make grade-pin-compare` compares the
+  grade's abstract with release 1.5's pin by pin. The grade's clock-power
+  report fails above 7.1 mW.
+
+## 120 MHz grade against release 1.5
+
+Figures of the grade come from its sign-off (run 47) and its own reports in
+runs/grade_120/; those of release 1.5 from run 44, and for the path classes
+at 120 MHz from the probe of release 1.5's layout (run 46).
+
+| Sign-off | 1.5, 106 MHz | grade, 120 MHz |
+|---|---|---|
+| `clk`, `s_axil_aclk` | 9.43 ns, 18.86 ns | 8.333 ns, 16.666 ns |
+| setup, func, slow / typ / fast | +0.941 / +3.353 / +3.603 ns | +0.220 / +2.608 / +2.940 ns |
+| hold, func, slow / typ / fast | +0.178 / +0.081 / +0.033 ns | +0.166 / +0.081 / +0.032 ns |
+| shift, setup slow, hold fast | +26.88 ns, +0.033 ns | +26.97 ns, +0.032 ns |
+| capture, setup slow, hold fast | +23.44 ns, +0.033 ns | +23.08 ns, +0.032 ns |
+| throughput, latency (bench) | 212.09 Mpixel/s, 12 cycles | 240.01 Mpixel/s, 12 cycles |
+
+| Class, setup at slow_1p08V_125C (`make path-classes`) | 1.5's layout at 120 MHz | grade |
+|---|---|---|
+| grid SRAM read to capture | -0.156 ns | +0.992 ns |
+| row SRAM read to capture | +0.034 ns | +0.869 ns |
+| column SRAM read to capture | +0.408 ns | +1.194 ns |
+| SRAM captures to the next stage | +2.137 ns | +2.224 ns |
+| SRAM address inputs | +2.166 ns | +1.762 ns |
+| register file entry clock gates | +0.770 ns | +0.220 ns |
+| lane R5 horizontal blend | +0.249 ns | +0.616 ns |
+| capture, reset pins to the synchronizers, hold fast | +0.143 ns (with the 1.5 fix) | +0.227 ns |
+
+| Power on the workload, typ_1p20V_25C | 1.5, 106 MHz | grade, 120 MHz | limit |
+|---|---|---|---|
+| clock network | 5.973 mW | 7.098 mW | 7.1 mW |
+| registers | 8.22 mW | 9.35 mW | |
+| combinational logic | 2.65 mW | 2.97 mW | |
+| SRAM macros | 1.36 mW | 1.54 mW | |
+| total | 18.22 mW | 20.96 mW | 21.6 mW |
+
+| Layout | 1.5 | grade |
+|---|---|---|
+| placed cells, with 816 spares | 43,237 | 43,343 |
+| cell area | 725,045 um2 | 729,030 um2 (+0.55%) |
+| utilization at placement, final | 56.00%, 59.46% | 55.97%, 59.61% |
+| clock tree cells, mean insertion at slow | 1,463, 2.08 ns | 1,538, 2.20 ns |
+| wire | 2.57 m | 2.83 m |
+| static IR drop | 0.083% | 0.069% |
+| register file share of cell area | 17.61% | 17.58% |
+| read capture registers from their SRAM pins | 13 to 954 um | 8 to 66 um |
+| table-read captures from their pins | 124 to 998 um | 14 to 68 um, 174 to 228 um behind the column multiplexers |
+
+The grade's clock network meets its limit by 2 uW. Its tree has 47 more
+balancing buffers and 17 more repeaters than release 1.5's scaled to
+120 MHz, for the six bands of capture registers at the macro edges.
 
 ## Changes in release 1.5
 
@@ -324,6 +412,28 @@ and those of 1.4 from run 36, unless the row names another source.
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.64%, 99.54%; 29 of 30, 20 of 20; 9 of 9 `SHORT_LINE` mutants | same |
 | Scan | full scan, chains flushed, capture tested | 8 chains flushed (`make scan-shift`); 16 capture patterns, every flip-flop equal to the reference (`make scan-capture`) | chains flushed |
 
+### Targets of the 120 MHz grade
+
+Figures of the grade's sign-off (run 47) and its reports in runs/grade_120/.
+Every other target of the table above holds for the grade as for 1.5.
+
+| Target | Requirement of the grade | Grade |
+|---|---|---|
+| Core clock, setup | 8.333 ns (120 MHz) at slow_1p08V_125C, 5% OCV, 280 ps | +0.220 ns worst slack, func |
+| Register clock | 16.666 ns (60 MHz), twice the core period, related | timed with the core clock, met |
+| Hold | 50 ps uncertainty, slow and fast corners | +0.032 ns (fast), +0.166 ns (slow) |
+| Scan shift and capture | 40 ns, as in 1.5 | shift +26.97 ns, capture +23.08 ns setup; hold +0.032 ns |
+| Throughput | two pixels a cycle, 222.75 Mpixel/s for a 90 Hz quarter | 240.01 Mpixel/s (bench `workload` at 8.333 ns), goal 234 |
+| Latency | 12 cycles | 12 cycles in every case (bench) |
+| Pins | release 1.5's abstract, pin for pin | 272 of 272 pins and the size equal (`make grade-pin-compare`) |
+| Utilization | 56% at the start of placement, within 0.5 points | 55.97% (check-floorplan, spares left out) |
+| Cell area | within 2% of revision 2's netlist | revision 2's synthesis unchanged but for two delay cells; 729,030 um2 routed against 725,045 for 1.5 |
+| Power | at most 21.6 mW, clock network at most 7.1 mW, typical corner | 20.96 mW, clock network 7.098 mW |
+| Static IR drop | within 3% per rail | 0.069% (`VSS`) |
+| Read ports | each port's worst slack and the register file's share | read +1.54 to +2.65 ns, to the lanes +1.25 to +2.05 ns, 17.58% (runs/grade_120/read_ports.txt) |
+| DRC, LVS | no marker, clean | 0 markers, LVS clean |
+| Scan | full scan, chains flushed, capture tested | 8 chains flushed; 16 capture patterns, 73,520 values, 0 mismatches (runs/grade_120/scan_capture.txt) |
+
 ## Status
 
 The block meets every target of the specification. The plan's first
@@ -339,6 +449,20 @@ At `KNOTS` = 5 the grid fields fill bits 19:0, so the register file holds
 in standard cells with eight read ports and one write port.
 
 What stays open:
+
+- The 120 MHz grade's clock network draws 7.098 mW on the workload, 2 uW
+  under its 7.1 mW limit, with no margin for a later change. Leaving the
+  table-read banks' clock gates in place saved 45 uW on the tree stage's
+  estimate but cost 0.33 ns of setup slack (run 49), and no other change to
+  the tree was tried.
+- The grade's worst setup path (+0.220 ns) is the sequencer's enable of the
+  register file's clock gates, whose wire crosses the register file; the
+  register file, the lanes and the macros were not moved for it.
+- The grade has no spare flip-flop or gate in use and no metal-only change
+  was tried on it. Its spares were placed by release 1.3's procedure and
+  reach every flip-flop within 372 um (400 um asked).
+- The grade's capture test, gate-level simulation and bench use the same
+  models and procedure as release 1.5's, with the same limits (below).
 
 - One mutant survives sign-off's mutants check: an inverted clock at one
   register-file entry's gate, which only changes a read in the same cycle as
@@ -456,6 +580,11 @@ IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 | `make scan-capture` | the capture test on the released netlist (runs/scan_capture.txt); `make scan-capture-fault` swaps two flip-flops of the chain file |
 | `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF, hand-off SDCs of the three modes and scan chains in build/views |
 | `make signoff` | every stage from a clean checkout, the views, `signoff run` of revision 2 and of release 1.3, the project's own checks and the reports under runs/ |
+| `make grade` | the 120 MHz grade from revision 2's synthesis to GDS in flow variant `grade_120` (`make grade-place` and `make grade-grt` stop earlier; `make grade-place` also checks the floorplan, the capture distances and the spares) |
+| `make grade-views` | the grade's views in build/views_120 |
+| `make signoff-grade` | the grade to GDS, its views, `signoff run signoff/monreale_dmc_120.toml`, its own reports under runs/grade_120/, the capture distances and the check of the grade's sources |
+| `make grade-probe` | sign-off timing of release 1.5's layout with the grade's constraints, and its path classes (runs/grade_120/probe_paths.txt) |
+| `make grade-sources` | writes the grade's SDC and sign-off settings from release 1.5's; `make grade-sources-check` holds the committed ones to them |
 | `make mask-diff`, `make eco-nets`, `make eco-slack` | the layers, nets and endpoint slack that revision 2 and the capture fix change against the base, and the capture fix against release 1.4 (runs/mask_diff.txt, runs/mask_diff_capture.txt, runs/eco_nets.txt, runs/eco_nets_capture.txt, runs/eco_slack.txt) |
 | `make eco-patch` | writes eco/revision2.patch from the git history (the only target that needs it) |
 | `make clock-power` | the clock network's power split by kind, level and group, the registers' clock pins and the scan hops, on sign-off's parasitics and workload activity (runs/clock_power.txt) |
@@ -467,4 +596,5 @@ IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 4583717, beside run 44). `make signoff` takes about two and a quarter hours
 from a clean checkout, with the flow on 6 threads: the base took 49 minutes in
 run 37, and the synthesis of revision 2, both metal-only stages, the views,
-both sign-offs and the own checks 85 minutes in run 44. `build/` is a work folder and is not committed.
+both sign-offs and the own checks 85 minutes in run 44. `make signoff-grade`
+can run beside it in the same checkout. `build/` is a work folder and is not committed.
