@@ -302,6 +302,18 @@ Check                      What it holds                                        
 ``make eco-slack``         worst setup and hold of the endpoints behind the     an empty net list
                            touched nets, both layouts, both modes, slow and
                            fast corners
+``make grade-sources-      the grade's SDC and sign-off settings as their       an output delay changed in a
+check``                    generator writes them, the SDC differing from        copy of the grade's SDC
+                           release 1.5's in the two periods only
+``make grade-pin-compare`` every pin of the grade's abstract with release       ``clk`` moved by one track
+                           1.5's name, direction, use, layer, shapes and
+                           position, and the same size
+``make capture-distance``  every SRAM capture register of the grade within      release 1.5's layout held to
+                           80 um of its pin (250 um behind a column             the grade's limits
+                           multiplexer), in both layouts' report
+``make grade-clock-power`` the grade's clock network within 7.1 mW on the       the grade's report held to
+                           workload, the workload's clock rates equal to the    5.0 mW, and the three bad
+                           SDC's                                                reports of ``clock-power``
 =========================  ===================================================  ===============================
 
 The scan-order step of the flow (flow/scan_order.tcl) also checks that every
@@ -310,6 +322,20 @@ and stops the flow otherwise. Run with the step's first version on run 15's
 placed database, the comparison finds one moved input, the ``D`` pin of
 ``u_lane1/g_subpixel[1].r7_fraction[8]``, the register that sign-off's
 equivalence check named in run 15's layout (runs/08-release-1.1.rst).
+
+120 MHz grade
+-------------
+
+The grade's bench is the same testbench at a clock period of 8.333 ns
+(``+period_ns=8.333`` in every run of the grade's design description, which
+``make grade-design`` writes). Sign-off's ``bench``, ``coverage``,
+``mutants`` and ``gatesim`` ran on it in run 47, and ``make bench
+BENCH_PERIOD_NS=8.333`` passes all eleven runs with the register file and
+status checkers, 240.01 Mpixel/s and a latency of 12 cycles. ``make
+grade-scan-shift`` and ``make grade-scan-capture`` run the scan checks of
+release 1.5 on the grade's netlist and chain file (runs/grade_120/
+scan_capture.txt: 73,520 values, 0 mismatches). No test was changed for the
+grade.
 
 Not covered
 -----------
