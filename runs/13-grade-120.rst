@@ -129,3 +129,28 @@ draws 7.098 mW (``make grade-clock-power``), 2 uW under its limit of
 7.1 mW. Against release 1.5 scaled to 120 MHz (6.76 mW), the tree has 47
 more balancing buffers (+0.26 mW) and 17 more repeaters (+0.16 mW), which
 the clock reaching six bands of capture registers at the macro edges needs.
+
+Clean checkout (run 50)
+-----------------------
+
+A clean clone of ac8917f ran ``make signoff`` and, beside it, ``make
+signoff-grade``, each with the flow on 6 threads. The base, revision 2 and
+the capture stage of release 1.5 were reused by their unchanged stage
+hashes, and the grade was built from revision 2's synthesis, which took
+39 minutes to GDS::
+
+    SIGNOFF PASS monreale_dmc: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS monreale_dmc_1_3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS monreale_dmc_120: 31 passed; not applicable: frozen, levels, faults
+    grade-reports: PASS, 23 targets
+
+``make signoff`` took 85 min 52 s and ``make signoff-grade`` 84 min 2 s,
+both with status 0, so every own check and fault case passed. The grade's
+routed database, DEF and netlist have the digests of run 47's. Every report
+under runs/ that the two wrote equals the committed one, except the run
+times, the digest of the grade's copy of revision 2's synthesis (whose
+Yosys source attributes name the checkout's path), and runs/paths.txt of
+release 1.5, which now has the three new classes and the makeup of each
+class's worst path. CI (``.ci/run``) passed in a clean clone of e212564 in
+30 min 17 s beside it.
+

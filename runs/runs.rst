@@ -560,3 +560,14 @@ beside this table give the tool's lines and the causes.
      - not counted
      - not counted
      - 13-grade-120.rst
+   * - 50
+     - revision 2, both grades (ac8917f)
+     - clean checkout, ``make signoff`` and ``make signoff-grade``: SIGNOFF PASS for release 1.5, release 1.3 and the 120 MHz grade, every own check passing
+     - +0.220
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 43,343
+     - 729,030
+     - 13-grade-120.rst
