@@ -154,3 +154,16 @@ release 1.5, which now has the three new classes and the makeup of each
 class's worst path. CI (``.ci/run``) passed in a clean clone of e212564 in
 30 min 17 s beside it.
 
+Release run (run 51)
+--------------------
+
+``signoff run signoff/monreale_dmc_120.toml --release`` at b063283, on run
+50's build, ended as a release with nothing left out, record 17 of 17, in
+19 min 59 s::
+
+    SIGNOFF PASS monreale_dmc_120: 31 passed; not applicable: frozen, levels, faults
+
+Sign-off notes that the kit's extra DRC rules are not run in a release of
+over 10,000 cells. Release 1.6 is commit b063283; release 1.5 stays commit
+24999c6, and its configuration passed again in run 50.
+

@@ -571,3 +571,14 @@ beside this table give the tool's lines and the causes.
      - 43,343
      - 729,030
      - 13-grade-120.rst
+   * - 51
+     - revision 2, 120 MHz grade (b063283)
+     - ``signoff run signoff/monreale_dmc_120.toml --release`` on run 50
+     - +0.220
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 43,343
+     - 729,030
+     - 13-grade-120.rst

@@ -22,7 +22,10 @@ committed in views/grade_120/. `make signoff` signs off release 1.5 and
 release 1.3 from a clean checkout, and `make signoff-grade` signs off the
 grade. Both ran side by side in a clean checkout to `SIGNOFF PASS` for all
 three configurations, with every own check passing, and rebuilt the grade
-with the working build's digests (run 50, runs/13-grade-120.rst). The picture above is release 1.5, and
+with the working build's digests (run 50, runs/13-grade-120.rst).
+Release 1.6 is commit b063283, at which `signoff run
+signoff/monreale_dmc_120.toml --release` ended `SIGNOFF PASS` as a release
+(run 51); the commits after it add records only. The picture above is release 1.5, and
 runs/grade_120/layout.png is the grade.
 
 Release 1.5 times the scan test's capture cycle as a third mode, `capture`,
