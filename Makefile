@@ -35,6 +35,8 @@ include scripts/pin_lock.mk
 include scripts/clock_power.mk
 include scripts/spare_report.mk
 include scripts/mask_diff.mk
+include flow/fill.mk
+include scripts/fill_timing.mk
 
 .PHONY: help ci signoff-function signoff-early signoff
 
@@ -44,14 +46,15 @@ help:
 	@echo "make place       synthesis, floorplan, scan, power grid and global placement"
 	@echo "make final       the flow to GDS"
 	@echo "make views       hand-off views in build/views"
-	@echo "make signoff     the whole sign-off of releases 1.5 and 1.3 from a clean checkout"
-	@echo "make signoff-grade  the whole sign-off of the 120 MHz grade from a clean checkout"
+	@echo "make fill        release 1.5's layout with its fill (make grade-fill for the grade)"
+	@echo "make signoff     the whole sign-off of filled release 1.5, its density and release 1.3 from a clean checkout"
+	@echo "make signoff-grade  the whole sign-off of the filled 120 MHz grade and its density from a clean checkout"
 
 # Checks of every landing
 ci: signoff-function bench bench-regfile-fault xcheck xcheck-fault param-check param-check-fault no-tm2-fault \
     place check-floorplan check-floorplan-fault placed-read-ports-fault placed-scan-shift placed-scan-shift-fault \
     placed-scan-chains placed-scan-capture placed-abstract views-rails views-pins signoff-early clock-power-fault placed-spares \
-    grade-committed
+    grade-committed rcx-fill-case rcx-fill-case-fault
 
 # Grade sources and the committed grade abstract against release 1.5's
 .PHONY: grade-committed
@@ -115,13 +118,19 @@ signoff-early: place
 # when an earlier one fails, so that one run lists all misses.
 signoff: final views rev1-sources
 	status=0; \
+	signoff run signoff/monreale_dmc_density.toml --out $(SIGNOFF_OUT)/monreale_dmc_density \
+	  > build/signoff_density.log 2>&1 & density=$$!; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory rcx-fill-case rcx-fill-case-fault fill-density-fault fill-mask-diff fill-abstract fill-abstract-fault || status=1; \
+	$(MAKE) --no-print-directory fill-parasitics fill-capacitance fill-timing fill-power fill-reports || status=1; \
+	$(MAKE) --no-print-directory fill-parasitics-fault fill-capacitance-fault fill-timing-fault fill-power-fault || status=1; \
 	$(MAKE) --no-print-directory read-ports READ_PORTS_REPORT=runs/read_ports.txt \
 	  READ_PORTS_SPEF=$(SIGNOFF_OUT)/monreale_dmc/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) --no-print-directory no-tm2 || status=1; \
 	$(MAKE) --no-print-directory scan-shift scan-capture scan-capture-fault || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-abstract integrator-rails sdc-readback || status=1; \
+	$(MAKE) --no-print-directory check-abstract integrator-rails sdc-readback \
+	  SDC_READBACK_VIEWS_SLOW_REPORT=$(FILL_OUT)/rev2_capture/timing/fill_figures.json || status=1; \
 	$(MAKE) --no-print-directory path-classes path-classes-fault integration-figures lane-cells || status=1; \
 	$(MAKE) --no-print-directory chip-pin-route chip-pin-route-fault pin-lock pin-lock-fault || status=1; \
 	$(MAKE) --no-print-directory lib-revisions rc-correlation slew-report || status=1; \
@@ -131,6 +140,8 @@ signoff: final views rev1-sources
 	$(MAKE) --no-print-directory bench-rev2-mutants || status=1; \
 	signoff run signoff/monreale_dmc_1_3.toml --out $(SIGNOFF_OUT)/monreale_dmc_1_3 || status=1; \
 	$(MAKE) --no-print-directory eco-slack eco-slack-fault || status=1; \
+	wait $$density || status=1; \
+	tail -n 3 build/signoff_density.log; \
 	exit $$status
 
 # Sign-off of release 1.3 on the same base layout

@@ -19,7 +19,9 @@ that holds the block to it; their severity reads "choice". Rows DR-43 to
 DR-49 come from the review of the 120 MHz grade's plan, which read the plan
 and the probe of release 1.5's layout at the grade's constraints before the
 grade's first placement run, and replayed the capture-register placement on
-the floorplan.
+the floorplan. Rows DR-50 to DR-58 come from the review of the fill plan of
+release 1.7, which read the plan and the density probe before the first fill
+run and estimated the fill of each layer on both unfilled layouts.
 
 .. list-table::
    :header-rows: 1
@@ -494,3 +496,88 @@ the floorplan.
      - 222.75 Mpixel/s (4,400 x 2,250 x 90 / 4), and a goal of 234 Mpixel/s,
        5% above it.
      - sign-off ``goals`` on signoff/monreale_dmc_120.toml
+   * - DR-50
+     - Activ fill may not lie over any cell, filler cells included, and
+       only about 100,000 um2 of the die is outside every cell. Squares of
+       3.4 um at 1.6 um fill 14,800 um2 of it, for 33.65% against the
+       35% minimum (AFil.g).
+     - high
+     - Activ tiles of 5 um down to 1 um at the kit's minimum filler space
+       of 0.42 um (AFil.b), 1 um from the die edge. GatPoly, which passes
+       unfilled at 23.9%, gives way to Activ where both could go.
+     - density sign-off (``signoff/monreale_dmc_density.toml``,
+       ``signoff/monreale_dmc_120_density.toml``), rule AFil.g; ``make
+       fill-density``
+   * - DR-51
+     - With 1.0 um to drawn metal, 1.2 um between tiles and tiles of at
+       least 2 um, Metal1 to Metal3 stay under their 35% global minimums,
+       and the 800 um windows over the middle of the core stay under 25%
+       on Metal2 to Metal5.
+     - high
+     - Tiles of 5 um down to 1 um at the kit's 0.42 um (MFil.b, MFil.c) to
+       drawn metal and between tiles, on every layer but TopMetal1.
+     - density sign-off, rules M1.j to M5.j and M1Fil.h to M5Fil.h
+   * - DR-52
+     - The clock keep-out (2.5 um on the layer, the footprint on every
+       other layer) lies inside the extraction rules' 2.52 um range, and it
+       takes the area that the middle windows need. The grade has 2 uW of
+       clock-network power to spare, about 30 fF of added clock
+       capacitance on the grounded-fill bound.
+     - high
+     - The full clock keep-out is 3.0 um on the layer and the footprint
+       sized by 2.0 um on every other layer. A window still under 26% is
+       filled again nearer the clocks, first at 2.0 um and the adjacent
+       layers' footprint, then at 1.0 um, then at the ordinary 0.42 um,
+       each step only in the windows left low. The clock-network power on
+       the bound is reported against 7.1 mW, and a miss is listed with its
+       figure.
+     - ``make grade-fill-power`` (clock network, control and fill);
+       density sign-off, rules MnFil.h
+   * - DR-53
+     - The abstract's obstructions start at y = 10.71 um on every layer,
+       so fill in the strip below would be invisible to a chip router.
+     - medium
+     - Metal fill stays inside the abstract's obstruction of its layer,
+       shrunk by the fill's spacing to drawn metal.
+     - ``make fill-abstract`` and its fault case
+   * - DR-54
+     - Nothing showed that the grounded fill is seen by the extractor, or
+       that the project's own extraction reproduces sign-off's.
+     - medium
+     - A small case extracts a few wires without fill, with the fill as
+       DEF fill and with it grounded, and fails if the DEF fill changes a
+       wire or the grounded fill does not. The control extraction of each
+       layout must equal sign-off's SPEF, slack and clock power.
+     - ``make rcx-fill-case`` and ``rcx-fill-case-fault``; ``make
+       fill-parasitics``, ``fill-timing`` (control against sign-off)
+   * - DR-55
+     - The plan expected a few percent of added capacitance, where a wire
+       under a plane of fill gains up to 46% in the kit's tables.
+     - medium
+     - Capacitance added by net class and power split at both bounds are
+       reported for both layouts.
+     - ``make fill-capacitance``, ``fill-power`` and their grade versions
+   * - DR-56
+     - "The nets of the worst paths" had no definition that the fill
+       stage could reproduce.
+     - medium
+     - The stage lists every net on a functional setup path under 1.0 ns
+       at the slow corner, from its own extraction of the routed layout,
+       and every clock-gate enable, whose slew sets the gate's internal
+       power. The keep-out fails on a listed net that the database lacks.
+     - ``make fill`` (``scripts/fill_critical_nets.tcl``), keep-out class
+       ``critical``; ``make fill-timing``
+   * - DR-57
+     - The release names TM2.c and TM2.d as open, but TM2.d is a maximum
+       and passes at 0%, so it cannot stand as a pending row.
+     - low
+     - Only TM2.c is pending. The integration notes ask the chip to bring
+       TopMetal2 over the block's area within 25% and 70%.
+     - density sign-off, rule TM2.c the only open item beside any listed
+       miss
+   * - DR-58
+     - The plan did not say what the chip integrator needs of the fill.
+     - low
+     - The integration notes give the datatype, the frame free of fill,
+       the pin keep-outs, and that the chip's fill must exclude the block.
+     - doc/integration.rst, Fill

@@ -19,15 +19,15 @@ within 1%). The layout, the netlist and the parasitics are built only.
 ================================  ==========================================  ==========
 View                              Content                                     Committed
 ================================  ==========================================  ==========
-``monreale_dmc.gds``              layout with fill cells, no TopMetal2 shape  no
+``monreale_dmc.gds``              layout with fill, no TopMetal2 shape        no
 ``monreale_dmc.lef``              abstract with pins and obstructions         yes
 ``monreale_dmc_slow.lib``         timing model of mode ``func``,              yes
                                   slow_1p08V_125C
 ``monreale_dmc_fast.lib``         timing model of mode ``func``,              yes
                                   fast_1p32V_m40C
 ``monreale_dmc.v``                netlist with the scan chains                no
-``monreale_dmc_slow.spef``        parasitics, maximum RC                      no
-``monreale_dmc_fast.spef``        parasitics, minimum RC                      no
+``monreale_dmc_slow.spef``        parasitics, maximum RC, fill grounded       no
+``monreale_dmc_fast.spef``        parasitics, minimum RC, without fill        no
 ``monreale_dmc_func.sdc``         functional constraints                      yes
 ``monreale_dmc_shift.sdc``        scan shift constraints                      yes
 ``monreale_dmc_capture.sdc``      scan capture constraints                    yes
@@ -145,9 +145,9 @@ What the views rest on
   Use the kit's copy.
 * The kit's extraction rules are nominal, so the slow and fast parasitics
   take their capacitance times 1.12 and 0.88, as the sign-off timing does.
-* The GDS holds filler cells but no metal fill, and sign-off ran the kit's
-  DRC deck without its density rules. Metal fill over the block and the
-  density check are left to the chip.
+* The GDS holds the block's fill (Fill, below), and the timing models and
+  the slow parasitics count it as grounded metal, an upper bound on every
+  net's capacitance. The fast views leave the fill out, the lower bound.
 
 Clocks
 ------
@@ -452,3 +452,48 @@ total                       20.96
 Leakage is 60.3 uW at slow_1p08V_125C, 12.2 uW at typ_1p20V_25C and
 26.8 uW at fast_1p32V_m40C. The static drop is 0.069% on ``VSS`` with the
 feed points of release 1.5.
+
+Fill
+----
+
+Release 1.7 hands off both layouts with fill, drawn by ``make fill`` and
+``make grade-fill`` into the GDS alone. The database, the DEF, the netlist
+and the abstract are those of releases 1.5 and 1.6, and each abstract is
+still equal to its release's pin for pin. Every fill shape is a rectangle on
+the filler datatype 22 of its layer, flat in the top cell ``monreale_dmc``:
+
+==============  ==============  ============================================
+Layer           GDS             Fill
+==============  ==============  ============================================
+Activ           1/22            tiles of 1 to 5 um, outside every cell
+GatPoly         5/22            none, since Activ takes the free area
+Metal1..Metal5  8, 10, 30, 50,  tiles of 1 to 5 um, 0.42 um from drawn
+                67/22           metal and from each other
+TopMetal1       126/22          tiles of 5 to 10 um, 3 um apart and from
+                                drawn TopMetal1
+TopMetal2       134/22          none
+==============  ==============  ============================================
+
+The block keeps these areas clear of fill:
+
+* a frame of 2 um inside the die edge on the metal layers, and 1 um on
+  Activ,
+* 5 um around each signal pin on its layer,
+* the strip south of y = 10.71 um, where the abstract has no obstruction,
+  and 0.42 um (3 um on TopMetal1) inside every obstruction edge, so that a
+  chip wire that keeps its spacing to the abstract keeps it to the fill,
+* Metal1 to Metal4 over the SRAMs and 2 um around them, and 2 um around
+  their pins on Metal5 and TopMetal1.
+
+Near clock nets, SRAM read nets, the nets of the worst setup paths and the
+clock-gate enables, the fill keeps further away (doc/plan.rst, Fill).
+
+The chip's own fill must leave the block's outline free on Activ, GatPoly,
+Metal1 to Metal5 and TopMetal1, because tiles merged with the block's would
+break the kit's filler width and spacing. A density window of the chip that
+covers the block sees the block's own figures, which meet every density rule
+of the kit inside the block except TM2.c. The block draws no TopMetal2, so
+the chip must bring its TopMetal2 over the block's area to between 25% and
+70%, the kit's TM2.c and TM2.d. Fill floats, so a chip extractor that models
+floating fill will find each net's capacitance between the fast and slow
+views' figures.

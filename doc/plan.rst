@@ -1005,3 +1005,145 @@ than in the probe. The worst path of the grade is the sequencer's
 ``load_hold`` to the register file's clock-gate enables, whose wire crosses
 the register file. The clock network draws 7.098 mW, which meets its limit
 with 2 uW to spare (runs/13-grade-120.rst).
+
+Fill
+----
+
+Release 1.7 hands off both layouts, release 1.5's at 106 MHz and the 120 MHz
+grade, with fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1, so that the
+kit's density rules pass inside the block. TopMetal2 is the chip's layer
+(power distribution), so the block draws and fills none, and the global
+TopMetal2 minimum (TM2.c) can only be met by the chip. It stays open in the
+density sign-off. The netlists, pins, outline, layers, IR drop, margins and
+port budgets do not change.
+
+Probe
+~~~~~
+
+The kit's density deck was run on both unfilled GDS files. The deck takes the
+layout extent (1886.88 x 1451.52 um, 2.739 mm2) as the chip area. The six
+SRAMs cover 861,664 um2 (31.5%) and bring 296,630 um2 of Activ and
+174,551 um2 of GatPoly.
+
+======================================  ============  ============  =========
+Rule (limit)                            Release 1.5   Grade         Window
+======================================  ============  ============  =========
+AFil.g, Activ global (35 to 55%)        33.11%        33.14%        passes
+GFil.g, GatPoly global (at least 15%)   23.9%         23.9%         none
+M1.j, Metal1 global (35 to 60%)         27.79%        27.84%        24.8%
+M2.j, Metal2 global                     16.48%        16.60%        7.6%
+M3.j, Metal3 global                     19.80%        20.15%        10.8%
+M4.j, Metal4 global                     18.63%        19.34%        6.3%
+M5.j, Metal5 global                     12.39%        13.08%        6.5%
+TM1.c, TopMetal1 global (25 to 70%)     4.25%         4.25%         none
+TM2.c, TopMetal2 global (25 to 70%)     0%            0%            none
+======================================  ============  ============  =========
+
+The window column gives release 1.5's lowest 800 x 800 um window density
+where the rule for windows (MFil.h, at least 25%) fails. Every metal layer
+needs fill, Metal2 and Metal5 about a fifth of the die each, and TopMetal1
+about 570,000 um2.
+
+Shapes and rules
+~~~~~~~~~~~~~~~~
+
+Fill is drawn on the filler datatype (22) of each layer as rectangles, in the
+block's top cell, at the kit's own minimum spaces (layout rules, sections 5.6,
+5.18 and 5.23), because the first plan, with the flow's 1.0 um and 1.2 um
+and tiles of at least 2 um, left Metal1 to Metal3 and the middle windows
+short (DR-51).
+
+===========  ==========================  ===========  =====================
+Layer        Tiles (um)                  Tile space   Space to drawn shapes
+===========  ==========================  ===========  =====================
+Metal1..5    5 x 5, 5 x 2, 2 x 5, 2 x 2,  0.42 um      0.42 um
+             1 x 1
+TopMetal1    10 x 10, 10 x 5, 5 x 10,     3.0 um       3.0 um
+             5 x 5
+Activ        5 x 5 down to 1 x 1          0.42 um      the kit's AFil rules,
+                                                       outside every cell
+GatPoly      none                         ..           ..
+===========  ==========================  ===========  =====================
+
+Only about 100,000 um2 of the die lies outside every cell outline, filler
+cells included, and Activ needs 51,900 um2 of it to reach 35%. GatPoly passes
+unfilled at 23.9% and must keep 1.1 um from Activ fill, so it gets none
+(DR-50).
+
+Keep-outs, each a variable of the fill stage (flow/fill.mk):
+
+==============================  ===============================================
+Near                            No fill within
+==============================  ===============================================
+the die edge                    2 um on the metal layers, 1 um on Activ
+a block pin                     5 um on its layer
+the abstract                    anywhere outside its obstruction of the layer,
+                                shrunk by the space to drawn shapes (DR-53)
+an SRAM macro                   2 um of the outline on Metal1 to Metal4, and
+                                none inside it there; Metal5 and TopMetal1 may
+                                cross a macro, 2 um clear of its pins
+a clock net                     3.0 um on its layer, and the footprint sized
+                                by 2.0 um on every other metal layer up to the
+                                first drawn metal in between, which shields it
+an SRAM read net, a net of a    1.5 um on its layer, and the footprint sized
+path under 1.0 ns of setup      by 0.5 um on the two layers next to it
+slack, a clock-gate enable
+any cell                        every Activ fill stays outside the outlines
+==============================  ===============================================
+
+The clock keep-out leaves the 800 um windows over the middle of the core
+under 25% on Metal2 to Metal5, so a window left under 26% is filled again
+nearer the clocks in three steps, each only in the windows that the step
+before left low: 2.0 um on the layer with the footprint on the two layers
+next to it, then 1.0 um, then the ordinary 0.42 um, where the low windows
+are filled again from empty (DR-52). Both layouts took all three steps on
+Metal2 and Metal3 and the first on Metal5. Metal4 took the first step in
+release 1.5's layout and two in the grade's.
+
+The list of nets of the worst paths is written by the stage from its own
+extraction of the routed layout at slow_1p08V_125C (every net of a
+functional setup path under 1.0 ns, and every clock-gate enable, whose slew
+sets the gate's internal power). It holds 84 nets for release 1.5 and 437 for
+the grade.
+
+The front-end fill of release 1.5 is computed from the base's layers below
+Metal1 and its cell outlines alone. Release 1.5 changed metal only, so
+release 1.3's base with the same front-end fill and filled release 1.5 differ
+in metal and via layers only, which ``make fill-mask-diff`` shows.
+
+Where fill sits
+~~~~~~~~~~~~~~~
+
+Fill is added to the GDS alone by ``make fill`` and ``make grade-fill``,
+after the layout is final. The database, DEF and netlist keep no fill, since
+OpenROAD's extractor does not see fill in the database either (the small case
+``make rcx-fill-case`` shows a fill in the DEF leaving the SPEF unchanged).
+Sign-off's DRC and LVS read the filled GDS, so LVS traces every fill shape
+for shorts. Density is judged by sign-off with the kit's density deck in its
+own configurations (``signoff/monreale_dmc_density.toml`` and
+``signoff/monreale_dmc_120_density.toml``).
+
+Parasitics with fill
+~~~~~~~~~~~~~~~~~~~~
+
+Fill floats, and no extractor here models floating metal. The project's own
+extraction adds every metal fill shape to the database as grounded metal
+(a special wire of ``VSS``) and runs the same extraction as sign-off. A
+grounded conductor can only raise a net's total capacitance over a floating
+one, so this gives an upper bound, and the unfilled extraction a lower bound.
+Setup, hold and power are reported at both bounds, in every mode and corner.
+The hand-off views take the bound that is pessimistic for their use: the slow
+timing model and SPEF from the upper bound, the fast ones from the unfilled
+layout, which is the early bound for hold.
+
+Expected effect
+~~~~~~~~~~~~~~~
+
+The kit's extraction rules give a wire's coupling up to a neighbour 2.1 to
+2.5 um away, and count a shape above or below only where it overlaps. The
+small case (``make rcx-fill-case``) measures a 0.2 um Metal3 wire against one
+grounded tile: 13.0 aF/um at 1.0 um, 2.7 at 2.0 um, 0.1 at 2.5 um and none at
+3.0 um beside it, and 37.5 aF/um with the tile over it on Metal4. The
+grade's clock network has 2 uW to spare, about 30 fF of added clock
+capacitance on the bound, so any fill that the middle windows need near the
+clocks takes it over 7.1 mW there. The results are in runs/14-release-1.7.rst.

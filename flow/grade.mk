@@ -263,11 +263,18 @@ grade-unit-picture:
 .PHONY: signoff-grade
 signoff-grade: grade grade-design final
 	status=0; \
-	$(MAKE) --no-print-directory grade-views || status=1; \
+	$(MAKE) --no-print-directory grade-fill grade-views || status=1; \
+	signoff run signoff/monreale_dmc_$(GRADE)_density.toml --out $(GRADE_SIGNOFF_OUT)_density \
+	  > build/signoff_grade_density.log 2>&1 & density=$$!; \
 	signoff run signoff/monreale_dmc_$(GRADE).toml --out $(GRADE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory grade-fill-parasitics grade-fill-capacitance grade-fill-timing grade-fill-reports || status=1; \
+	$(MAKE) --no-print-directory grade-fill-power || status=1; \
+	$(MAKE) --no-print-directory grade-fill-abstract || status=1; \
 	$(MAKE) --no-print-directory grade-reports || status=1; \
 	$(MAKE) --no-print-directory grade-path-classes path-classes-fault PATH_CLASSES_DB=$(GRADE_RESULTS)/6_final.odb \
 	  PATH_CLASSES_SPEF=$(GRADE_SIGNOFF_OUT)/parasitics PATH_CLASSES_SIGNOFF=$(GRADE_SIGNOFF_OUT)/report.json \
 	  PATH_CLASSES_FUNC_SDC=$(GRADE_SDC) CHECKS_OUT=build/grade_$(GRADE)/checks || status=1; \
 	$(MAKE) --no-print-directory capture-distance capture-distance-fault grade-sources-check grade-sources-fault || status=1; \
+	wait $$density || status=1; \
+	tail -n 3 build/signoff_grade_density.log; \
 	exit $$status

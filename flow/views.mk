@@ -3,6 +3,7 @@
 VIEWS_OUT ?= build/views
 VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_FILL_BOXES ?=
 VIEWS_TARGET ?= views
 VIEWS_FUNC_SDC ?= constraints/func.sdc
 VIEWS_SHIFT_SDC ?= constraints/shift.sdc
@@ -16,8 +17,9 @@ handoff-sdc: export VIEWS_CAPTURE_SDC := $(VIEWS_CAPTURE_SDC)
 
 .PHONY: views views-build
 
-views: final
-	$(MAKE) --no-print-directory views-build
+views: final fill
+	$(MAKE) --no-print-directory views-build VIEWS_GDS=$(FILL_OUT)/rev2_capture/monreale_dmc_filled.gds \
+	  VIEWS_FILL_BOXES=$(FILL_OUT)/rev2_capture/fill_boxes.txt
 
 # Build the views from VIEWS_ODB, without the flow's stamps
 # The timing models read the functional constraints without set_driving_cell.
@@ -26,7 +28,7 @@ views-build:
 	cp $(VIEWS_GDS) $(VIEWS_OUT)/monreale_dmc.gds
 	sed '/^set_driving_cell /d' $(VIEWS_FUNC_SDC) > $(VIEWS_OUT)/work/func_undriven.sdc
 	for corner in slow fast; do \
-	  VIEWS_CORNER=$$corner VIEWS_OUT=$(VIEWS_OUT) VIEWS_ODB=$(VIEWS_ODB) \
+	  VIEWS_CORNER=$$corner VIEWS_OUT=$(VIEWS_OUT) VIEWS_ODB=$(VIEWS_ODB) VIEWS_FILL_BOXES=$(VIEWS_FILL_BOXES) \
 	  VIEWS_SDC=$(VIEWS_OUT)/work/func_undriven.sdc \
 	  openroad -no_init -no_splash -threads 4 -exit flow/views.tcl > $(VIEWS_OUT)/work/$$corner.log 2>&1 || \
 	  { tail -n 20 $(VIEWS_OUT)/work/$$corner.log; exit 1; }; \

@@ -170,6 +170,17 @@ foreach macro {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 }
 read_db $::env(VIEWS_ODB)
 
+# Ground the fill for the slow views
+# The fill floats, which the extractor cannot model. Grounded, it gives the upper
+# bound of each net's capacitance, which the slow views take. The fast views take the
+# layout without fill, the lower bound and so the early one for hold.
+set fill_boxes [expr {[info exists ::env(VIEWS_FILL_BOXES)] ? $::env(VIEWS_FILL_BOXES) : ""}]
+if { $corner == "slow" && $fill_boxes ne "" } {
+  source scripts/fill_ground.tcl
+  set fill_wire [lindex [fill_ground [ord::get_db_block] $fill_boxes] 0]
+  puts "views: fill of $fill_boxes grounded"
+}
+
 # Extract the parasitics
 # The kit's rules give nominal RC, and the wire capacitance is scaled by 12% up for the
 # slow corner and down for the fast one.
@@ -178,6 +189,12 @@ adjust_rc -cc_factor $rc_scale -gndc_factor $rc_scale
 write_spef $out/${design}_$corner.spef
 read_spef $out/${design}_$corner.spef
 puts "views: wrote $out/${design}_$corner.spef"
+
+# Take the grounded fill out again before the abstract is written
+if { [info exists fill_wire] } {
+  odb::dbSWire_destroy $fill_wire
+  puts "views: fill grounded for the extraction only"
+}
 
 # Read the functional constraints without port drivers
 # write_timing_model would count the driving cell of the clock port into every arc.

@@ -232,6 +232,8 @@ path-classes-fault:
 SDC_READBACK_VIEWS ?= $(VIEWS_OUT)
 SDC_READBACK_SIGNOFF_SPEF ?= build/signoff/monreale_dmc/parasitics
 SDC_READBACK_REPORT ?= build/signoff/monreale_dmc/report.json
+# The slow views carry the fill as grounded metal, so their figures are the fill timing's.
+SDC_READBACK_VIEWS_SLOW_REPORT ?= $(SDC_READBACK_REPORT)
 # The hand-off SDC keeps the slow corner's reference register at the fast corner too,
 # where sign-off takes the register nearest that corner's mean arrival. Port setup at the
 # fast corner then moves by that register's offset, 31 ps in run 18, against more than
@@ -243,7 +245,8 @@ SDC_READBACK_SETUP_TOLERANCE_fast ?= 0.050
 SDC_READBACK_OUT ?= $(CHECKS_OUT)/sdc_readback
 
 sdc_readback = READBACK_MODE=$(1) READBACK_CORNER=$(2) READBACK_PARASITICS=$(3) READBACK_SDC=$(4) \
-	READBACK_SPEF=$(5) READBACK_NETLIST=$(SDC_READBACK_VIEWS)/monreale_dmc.v READBACK_REPORT=$(SDC_READBACK_REPORT) \
+	READBACK_SPEF=$(5) READBACK_NETLIST=$(SDC_READBACK_VIEWS)/monreale_dmc.v \
+	READBACK_REPORT=$$( [ $(3) = views ] && [ $(2) = slow ] && echo $(SDC_READBACK_VIEWS_SLOW_REPORT) || echo $(SDC_READBACK_REPORT) ) \
 	READBACK_TOLERANCE=$$( [ $(2) = slow ] && echo $(SDC_READBACK_TOLERANCE_slow) || echo $(SDC_READBACK_TOLERANCE_fast) ) \
 	READBACK_SETUP_TOLERANCE=$$( [ $(2) = slow ] && echo $(SDC_READBACK_SETUP_TOLERANCE_slow) || \
 	  echo $(SDC_READBACK_SETUP_TOLERANCE_fast) ) \

@@ -1,0 +1,2 @@
+# Cut a session's results short after its setup line
+/^hold\t/,$d
