@@ -28,7 +28,7 @@ layout = db.Layout()
 layout.read(source)
 top = layout.cell("monreale_dmc")
 wire = next(shape for shape in top.shapes(layout.find_layer(10, 0)).each() if shape.is_path() or shape.is_box())
-metal2_box = wire.bbox
+metal2_box = wire.bbox()
 top.shapes(layout.layer(10, 22)).insert(db.Box(metal2_box.left, metal2_box.bottom,
                                                 metal2_box.left + 2000, metal2_box.bottom + 2000))
 cell = next(instance for instance in top.each_inst() if layout.cell(instance.cell_index).name.startswith("sg13g2_"))
