@@ -37,6 +37,7 @@ include scripts/spare_report.mk
 include scripts/mask_diff.mk
 include flow/fill.mk
 include scripts/fill_timing.mk
+include scripts/fill_picture.mk
 
 .PHONY: help ci signoff-function signoff-early signoff
 
