@@ -42,6 +42,10 @@ if {$boxes ne "none"} {
         fail $result
     }
     set counts [lindex $result 1]
+    set fill_lines 0
+    dict for {name figures} $counts {
+        incr fill_lines [dict get $figures boxes]
+    }
     set core [expr {[$die dx] * 1e-3 * [$die dy] * 1e-3}]
     foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
         puts [format "fill-parasitics: %-9s %8d boxes grounded, %5.1f%% of the die" $name \
@@ -51,6 +55,7 @@ if {$boxes ne "none"} {
         puts [format "fill-parasitics: %-9s %8d boxes not extracted" $name [dict get $counts $name boxes]]
     }
 } else {
+    set fill_lines 0
     puts "fill-parasitics: no fill, the control extraction"
 }
 
