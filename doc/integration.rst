@@ -147,7 +147,10 @@ What the views rest on
   take their capacitance times 1.12 and 0.88, as the sign-off timing does.
 * The GDS holds the block's fill (Fill, below), and the timing models and
   the slow parasitics count it as grounded metal, an upper bound on every
-  net's capacitance. The fast views leave the fill out, the lower bound.
+  net's capacitance. The fast views leave the fill out, the lower bound. The
+  hand-off SDCs take their reference registers at the mean clock arrival of
+  the slow views, so with the fill grounded. Timed without fill, their port
+  slack at the slow corner moves by up to 11 ps against sign-off's.
 
 Clocks
 ------

@@ -314,6 +314,20 @@ check``                    generator writes them, the SDC differing from        
 ``make grade-clock-power`` the grade's clock network within 7.1 mW on the       the grade's report held to
                            workload, the workload's clock rates equal to the    5.0 mW, and the three bad
                            SDC's                                                reports of ``clock-power``
+``make rcx-fill-case``     a small layout's wires unchanged by fill in the      fill so far from the wires
+                           database and changed by the same fill grounded       that grounding changes nothing
+``make fill``, its         no fill shape touching drawn metal of its layer or   a Metal2 box on a wire and an
+density report             a cell, and the density table of every layer         Activ box on a cell, a
+                                                                                truncated GDS, a missing layer
+``make fill-abstract``     every metal fill shape inside the abstract's         Metal1 and Metal5
+                           obstruction of its layer                             obstructions raised by 89 um
+``make fill-parasitics``   the control extraction equal to sign-off's SPEF,     a malformed fill line
+                           and every fill line read
+``make fill-timing``       the control slacks equal to sign-off's in every      a session cut short, a bad
+                           mode and corner, and no failing endpoint with the    net name, sign-off's figures
+                           fill grounded                                        missing
+``make fill-power``        the power split with and without fill, the clock     the clock group dropped from
+                           network within the grade's 7.1 mW                    the results
 =========================  ===================================================  ===============================
 
 The scan-order step of the flow (flow/scan_order.tcl) also checks that every
@@ -336,6 +350,17 @@ grade-scan-shift`` and ``make grade-scan-capture`` run the scan checks of
 release 1.5 on the grade's netlist and chain file (runs/grade_120/
 scan_capture.txt: 73,520 values, 0 mismatches). No test was changed for the
 grade.
+
+Fill
+----
+
+No test was changed for release 1.7. The fill touches the GDS only, so the
+bench, coverage, mutants, gate-level simulations and equivalence of sign-off
+ran unchanged on both layouts in run 59, and the scan checks were not run
+again. The own checks of the fill are in the table above. Sign-off's
+timing, power and record figures are those of the database without fill,
+and the fill's effect on them is bounded by the project's own extraction
+with the fill grounded (runs/14-release-1.7.rst).
 
 Not covered
 -----------

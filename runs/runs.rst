@@ -582,3 +582,102 @@ beside this table give the tool's lines and the causes.
      - 43,343
      - 729,030
      - 13-grade-120.rst
+   * - 52
+     - revision 2, 1.5 and grade layouts unfilled
+     - ``signoff run`` density configurations, ``--only drc``, unfilled GDS
+     - ..
+     - ..
+     - ..
+     - ..
+     - density: 13 rules fail
+     - 43,237 / 43,343
+     - 725,045 / 729,030
+     - 14-release-1.7.rst
+   * - 53
+     - revision 2, both layouts
+     - fill of the plan (2 to 5 um tiles, 1.0 um to metal, clock 2.5 um and footprint); fill timing and power
+     - +0.188 (grade, fill grounded)
+     - 0
+     - +0.032
+     - 0
+     - density: Metal1 to Metal3, windows and Activ fail
+     - 43,343
+     - 729,030
+     - 14-release-1.7.rst
+   * - 54
+     - revision 2, grade
+     - fill at the kit's minimum spaces, 1 um tiles, same clock keep-out
+     - not run
+     - ..
+     - ..
+     - ..
+     - density: Metal2 and windows fail
+     - 43,343
+     - 729,030
+     - 14-release-1.7.rst
+   * - 55
+     - revision 2, grade
+     - clock keep-out reduced, three variants
+     - not run
+     - ..
+     - ..
+     - ..
+     - windows fail, or pass at 7.323 mW of clock network
+     - 43,343
+     - 729,030
+     - 14-release-1.7.rst
+   * - 56
+     - revision 2, grade
+     - full clock keep-out on Metal1, Metal4, Metal5, TopMetal1, reduced on Metal2 and Metal3
+     - not run
+     - ..
+     - ..
+     - ..
+     - Metal4 and Metal5 windows fail
+     - 43,343
+     - 729,030
+     - 14-release-1.7.rst
+   * - 57
+     - revision 2, grade
+     - full clock keep-out, low windows filled again in three steps
+     - not run
+     - ..
+     - ..
+     - ..
+     - density passes but TM2.c and AFil.g (Activ not filled in this run); clock network 7.169 mW
+     - 43,343
+     - 729,030
+     - 14-release-1.7.rst
+   * - 58
+     - revision 2, both layouts (176d10c)
+     - ``make fill``, ``make grade-fill``, fill timing; working-tree sign-off stopped by the memory limit
+     - +0.937 / +0.167 (fill grounded)
+     - 0
+     - +0.034 / +0.034
+     - 0
+     - fill clear of drawn shapes and cells
+     - 43,237 / 43,343
+     - 725,045 / 729,030
+     - 14-release-1.7.rst
+   * - 59
+     - revision 2, both layouts filled (176d10c to dd4241e)
+     - clean checkout: ``make signoff-grade``, the sign-off runs of both layouts and density, fill reports
+     - +0.220 / +0.941 (sign-off), +0.167 / +0.937 (fill grounded)
+     - 0
+     - +0.032 / +0.033
+     - 0
+     - 0; density only TM2.c
+     - 43,343 / 43,237
+     - 729,030 / 725,045
+     - 14-release-1.7.rst
+   * - 60
+     - revision 2, both layouts filled (dd4241e)
+     - ``signoff run --release`` of both configurations
+     - +0.941 / +0.220
+     - 0
+     - +0.033 / +0.032
+     - 0
+     - 0
+     - 43,237 / 43,343
+     - 725,045 / 729,030
+     - 14-release-1.7.rst

@@ -11,22 +11,38 @@ at 106 MHz with six SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.6, revision 2 in two speed grades, 106 MHz (release 1.5)
-and 120 MHz, both signed off.** Release 1.6 adds a 120 MHz grade of the same
-function beside release 1.5, pin for pin compatible with it, laid out again
-from revision 2's synthesis in its own flow variant (`grade_120`) on the
-same outline, pins, margins and budgets. Release 1.5 is unchanged. The
-grade's sign-off configuration is signoff/monreale_dmc_120.toml with modes
-`func` (8.333 ns and 16.666 ns), `shift` and `capture`, and its views are
-committed in views/grade_120/. `make signoff` signs off release 1.5 and
-release 1.3 from a clean checkout, and `make signoff-grade` signs off the
-grade. Both ran side by side in a clean checkout to `SIGNOFF PASS` for all
-three configurations, with every own check passing, and rebuilt the grade
-with the working build's digests (run 50, runs/13-grade-120.rst).
-Release 1.6 is commit b063283, at which `signoff run
-signoff/monreale_dmc_120.toml --release` ended `SIGNOFF PASS` as a release
-(run 51); the commits after it add records only. The picture above is release 1.5, and
-runs/grade_120/layout.png is the grade.
+**Status: release 1.7, both layouts of revision 2 filled to the kit's
+density rules and signed off on the filled GDS; the 120 MHz grade's clock
+network misses its 7.1 mW limit on the fill's upper bound.** Release 1.7
+adds Activ and Metal1 to TopMetal1 fill to release 1.5's layout (106 MHz)
+and to the 120 MHz grade's, in the GDS alone (`make fill`, `make
+grade-fill`). The databases, netlists, pins and abstracts are those of
+releases 1.5 and 1.6. signoff/monreale_dmc.toml and
+signoff/monreale_dmc_120.toml sign off the filled GDS, and
+signoff/monreale_dmc_density.toml and signoff/monreale_dmc_120_density.toml
+run the kit's density deck on it, where only TM2.c stays open, in
+signoff/pending, because TopMetal2 is the chip's layer. OpenROAD's extractor
+does not see fill, so the project extracts each layout again with the fill
+grounded, an upper bound on every net's capacitance, and reports timing and
+power at both bounds (Fill in release 1.7, below; runs/14-release-1.7.rst).
+Every target holds on the upper bound except the grade's clock network.
+Release 1.7 is commit dd4241e, at which `signoff run --release` ended
+`SIGNOFF PASS` as a release for signoff/monreale_dmc.toml (32 checks) and
+signoff/monreale_dmc_120.toml (31 checks) in a clean checkout (run 60); the
+commits after it add records only. In the same checkout the grade's full
+sign-off ended `SIGNOFF PASS`, and both density sign-offs `SIGNOFF OPEN`
+with TM2.c alone open (run 59). `make signoff` signs off filled release
+1.5, its density and release 1.3 from a clean checkout, and `make
+signoff-grade` the filled grade and its density. In run 59 `make
+signoff-grade` ran to its end with only the listed misses failing, while
+release 1.5's runs had to be taken out of `make signoff` (runs/14-release-1.7.rst).
+
+Release 1.6 adds a 120 MHz grade of the same function beside release 1.5,
+laid out again from revision 2's synthesis in its own flow variant
+(`grade_120`) on the same outline, pins, margins and budgets. Release 1.6 is
+commit b063283, at which `signoff run signoff/monreale_dmc_120.toml
+--release` ended `SIGNOFF PASS` as a release (run 51). The picture above is
+release 1.5, and runs/grade_120/layout.png is the grade.
 
 Release 1.5 times the scan test's capture cycle as a third mode, `capture`,
 beside `func` and `shift`, on the layout of release 1.4. Its first timing
@@ -48,6 +64,101 @@ digest. The read-port report of the routed database is runs/read_ports.txt
 The hand-off views are built by `make views` (`make grade-views`) and described in
 doc/integration.rst. The abstract, the timing models, the three hand-off
 SDCs and the scan chain order are committed in views/ (views/grade_120/).
+
+## Changes in release 1.7
+
+- A probe ran the kit's density deck on both unfilled layouts (run 52):
+  Activ 33.1% against 35%, Metal1 to Metal5 12.4% to 27.8% against 35%,
+  their 800 um windows down to 6.3% against 25%, TopMetal1 4.2% against 25%
+  and TopMetal2 0%.
+- `make fill` and `make grade-fill` draw the fill into the routed GDS, in the
+  top cell on datatype 22, at the kit's minimum filler spaces (0.42 um on
+  Activ and Metal1 to Metal5, 3 um on TopMetal1). The fill stays inside the
+  abstract's obstructions, 5 um from every signal pin, off Metal1 to Metal4
+  over the SRAMs, 3 um from clock wires with their footprint sized by 2 um
+  kept on every other layer, and 1.5 um from SRAM read nets, the nets of
+  setup paths under 1.0 ns and the clock-gate enables. A window still under
+  26% is filled again nearer the clocks in three steps. Activ fill lies only
+  outside the cells, where about 100,000 um2 of the die is free, and GatPoly,
+  which passes at 23.9% unfilled, gets none of it (doc/plan.rst, Fill).
+- Release 1.5's front-end fill is computed from release 1.3's base alone, and
+  `make fill-mask-diff` shows that the base with the same front-end fill
+  differs from filled release 1.5 in metal and via layers only.
+- The project's own extraction grounds the fill as an upper bound (`make
+  rcx-fill-case` shows that OpenROAD's extractor ignores fill in the
+  database and sees it grounded). `make fill-timing`, `fill-power`,
+  `fill-capacitance` and `fill-reports` (and their `grade-` versions) give
+  setup and hold in every mode and corner, the power split, the capacitance
+  added by net class and the path classes, slews, read ports and clock
+  arrivals with the fill. Their control extraction equals sign-off's SPEF,
+  slack and clock power.
+- The slow timing models and SPEF take the fill grounded, the fast ones leave
+  it out, so the slow models and the three hand-off SDCs of each layout are
+  rebuilt. The abstracts are unchanged byte for byte. `make fill-abstract`
+  holds the fill inside the abstract's obstructions.
+- A fresh review of the fill plan gave three high, four medium and two low
+  findings (doc/design_review.rst, DR-50 to DR-58), all taken into the fill
+  before its first recorded run.
+
+## Fill in release 1.7
+
+Densities are those of the kit's deck in the density sign-off (run 59). The
+window columns give the lowest 800 um window, from `make fill`'s own report
+(copied to runs/fill/density.txt and runs/grade_120/fill/density.txt).
+
+| Layer (limits) | 1.5 before | 1.5 filled | lowest window | grade before | grade filled | lowest window |
+|---|---|---|---|---|---|---|
+| Activ (35 to 55%, windows 25 to 65%) | 33.10% | 35.31% | 35.02% | 33.14% | 35.35% | 34.79% |
+| GatPoly (at least 15%) | 23.90% | 23.90% | | 23.88% | 23.88% | |
+| Metal1 (35 to 60%, windows 25 to 75%) | 27.79% | 36.26% | 33.60% | 27.84% | 36.22% | 33.65% |
+| Metal2 | 16.48% | 37.41% | 26.24% | 16.60% | 36.47% | 25.48% |
+| Metal3 | 19.80% | 39.19% | 25.96% | 20.15% | 38.39% | 25.45% |
+| Metal4 | 18.63% | 42.92% | 26.24% | 19.34% | 42.04% | 29.52% |
+| Metal5 | 12.39% | 50.53% | 33.92% | 13.08% | 49.34% | 31.57% |
+| TopMetal1 (25 to 70%) | 4.25% | 28.23% | | 4.25% | 27.68% | |
+| TopMetal2 (25 to 70%) | 0% | 0%, TM2.c pending | | 0% | 0%, TM2.c pending | |
+
+Timing with the fill (`make fill-timing`, `make grade-fill-timing`): worst
+slack at the lower bound (sign-off's, without fill) and at the upper bound
+(fill grounded), no endpoint failing anywhere.
+
+| Mode, check, corner | 1.5 without | 1.5 fill grounded | grade without | grade fill grounded |
+|---|---|---|---|---|
+| func setup, slow | +0.941 ns | +0.937 ns | +0.220 ns | +0.167 ns |
+| func setup, typ | +3.353 ns | +3.308 ns | +2.608 ns | +2.535 ns |
+| func setup, fast | +3.603 ns | +3.578 ns | +2.940 ns | +2.904 ns |
+| func hold, slow | +0.178 ns | +0.176 ns | +0.166 ns | +0.170 ns |
+| func hold, typ | +0.081 ns | +0.079 ns | +0.081 ns | +0.083 ns |
+| func hold, fast | +0.033 ns | +0.034 ns | +0.032 ns | +0.034 ns |
+| shift setup slow, hold fast | +26.88, +0.033 ns | +26.77, +0.034 ns | +26.97, +0.032 ns | +26.85, +0.034 ns |
+| capture setup slow, hold fast | +23.44, +0.033 ns | +23.18, +0.034 ns | +23.08, +0.032 ns | +22.81, +0.034 ns |
+
+Capacitance added by the grounded fill at typ_1p20V_25C (`make
+fill-capacitance`):
+
+| Net class | 1.5 nets | 1.5 added | grade nets | grade added |
+|---|---|---|---|---|
+| clock network | 1,465 | 1,278 fF, 2.95% | 1,540 | 1,485 fF, 3.23% |
+| SRAM read (macro outputs) | 256 | 237 fF, 6.15% | 256 | 25 fF, 1.28% |
+| other signal nets | 41,262 | 23,448 fF, 6.42% | 41,239 | 25,944 fF, 6.28% |
+
+Power on the workload at typ_1p20V_25C (`make fill-power`, `make
+grade-fill-power`): sign-off's figure without fill, and the same with the
+power that the grounded fill adds in the project's own sessions (their
+control reads up to 1% under sign-off's total, since 1.6% of the pins carry
+no workload activity there).
+
+| Group | 1.5 without | 1.5 fill grounded | grade without | grade fill grounded | limit (grade) |
+|---|---|---|---|---|---|
+| clock network | 5.973 mW | 6.037 mW | 7.098 mW | **7.186 mW** | 7.1 mW |
+| registers | 8.223 mW | 8.259 mW | 9.353 mW | 9.399 mW | |
+| combinational logic | 2.655 mW | 2.705 mW | 2.969 mW | 3.019 mW | |
+| SRAM macros | 1.364 mW | 1.364 mW | 1.539 mW | 1.539 mW | |
+| total | 18.215 mW | 18.366 mW | 20.958 mW | 21.142 mW | 21.6 mW |
+
+The grade's clock network is over its limit on the bound by 86 uW (Still
+open, below). Its fill adds 1,485 fF to the clock nets, 3.2%, where 30 fF
+would have been allowed.
 
 ## Changes in release 1.6
 
@@ -412,8 +523,10 @@ and those of 1.4 from run 36, unless the row names another source.
 | Read ports | report each port's worst slack and the register file's share | read +3.11 to +3.72 ns, to the lanes +2.25 to +3.10 ns, 17.61% of cell area (runs/read_ports.txt) | same |
 | Hand-off views | GDS, LEF, netlist, constraints, slow and fast timing models | `make views`; LEF, models, SDCs of func, shift and capture, and scan chains committed in views/ and compared by sign-off | func and shift SDCs |
 | Chip routes to pins | | 270 of 270 routed, 0 access failures, 0 markers (abstract unchanged) | same |
-| DRC, LVS | no marker, clean | 0 markers, LVS clean | same |
-| Power | goal at most 21.2 mW on the workload | 18.22 mW, clock network 5.97 mW (typical corner) | 18.22 and 5.97 mW |
+| DRC, LVS | no marker, clean | 0 markers, LVS clean, on the filled GDS (run 59) | same, without fill |
+| Density | the kit's density rules | every rule on the filled GDS but TM2.c, which is the chip's (run 59) | not checked |
+| Power | goal at most 21.2 mW on the workload | 18.22 mW, clock network 5.97 mW (typical corner); 18.37 and 6.04 mW with the fill grounded | 18.22 and 5.97 mW |
+| Setup and hold with fill | as above, fill grounded | +0.937 ns setup, +0.034 ns hold (fast), no failing endpoint in any mode (run 59) | |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.64%, 99.54%; 29 of 30, 20 of 20; 9 of 9 `SHORT_LINE` mutants | same |
 | Scan | full scan, chains flushed, capture tested | 8 chains flushed (`make scan-shift`); 16 capture patterns, every flip-flop equal to the reference (`make scan-capture`) | chains flushed |
 
@@ -436,7 +549,10 @@ Every other target of the table above holds for the grade as for 1.5.
 | Power | at most 21.6 mW, clock network at most 7.1 mW, typical corner | 20.96 mW, clock network 7.098 mW |
 | Static IR drop | within 3% per rail | 0.069% (`VSS`) |
 | Read ports | each port's worst slack and the register file's share | read +1.54 to +2.65 ns, to the lanes +1.25 to +2.05 ns, 17.58% (runs/grade_120/read_ports.txt) |
-| DRC, LVS | no marker, clean | 0 markers, LVS clean |
+| DRC, LVS | no marker, clean | 0 markers, LVS clean, on the filled GDS (run 59) |
+| Density | the kit's density rules | every rule on the filled GDS but TM2.c, which is the chip's (run 59) |
+| Power with fill | as above, fill grounded | 21.14 mW; clock network **7.186 mW, over 7.1 mW** |
+| Setup with fill | as above, fill grounded | +0.167 ns, func, slow; hold +0.034 ns fast |
 | Scan | full scan, chains flushed, capture tested | 8 chains flushed; 16 capture patterns, 73,520 values, 0 mismatches (runs/grade_120/scan_capture.txt) |
 
 ## Status
@@ -455,14 +571,38 @@ in standard cells with eight read ports and one write port.
 
 What stays open:
 
-- The 120 MHz grade's clock network draws 7.098 mW on the workload, 2 uW
-  under its 7.1 mW limit, with no margin for a later change. Leaving the
-  table-read banks' clock gates in place saved 45 uW on the tree stage's
-  estimate but cost 0.33 ns of setup slack (run 49), and no other change to
-  the tree was tried.
-- The grade's worst setup path (+0.220 ns) is the sequencer's enable of the
-  register file's clock gates, whose wire crosses the register file; the
-  register file, the lanes and the macros were not moved for it.
+- The 120 MHz grade's clock network misses its 7.1 mW limit with the fill
+  grounded: 7.186 mW against 7.098 mW without fill, which is the lower bound.
+  The fill floats, and no extractor here models that, so the true figure lies
+  between the two and is not known. The 2 uW of margin allow about 30 fF of
+  added clock capacitance, and the 800 um windows over the middle of the core
+  reach 25% only with fill within 0.42 um of the clock wires there. Four
+  keep-out schemes were run (runs 53 and 55 to 57, runs/14-release-1.7.rst);
+  the one released adds the least clock power of those that meet the density
+  rules. It stands in signoff/pending as `grade-fill-power`.
+- TopMetal2 density (TM2.c) is open in both density sign-offs, because the
+  block draws no TopMetal2. The chip must bring TopMetal2 over the block's
+  area to 25% to 70% (doc/integration.rst, Fill).
+- GatPoly has no fill. It passes its 15% minimum at 23.9% unfilled, and the
+  only area outside the cells, which Activ fill needs to reach 35%, cannot
+  hold both, since GatPoly fill keeps 1.1 um from Activ fill. The kit's
+  pattern of poly strips over Activ tiles was not tried.
+- Timing and power with fill rest on the grounded-fill bound. Setup is
+  bounded by it; for hold the true slack is not proven to lie between the
+  two figures, because clock nets gain capacitance too. The fast views leave
+  the fill out.
+- The hand-off SDCs take their reference registers at the mean clock
+  arrival of the slow views, which carry the fill grounded, so `make
+  sdc-readback` on sign-off's parasitics without fill finds the grade's port
+  slack at the slow corner up to 11 ps off sign-off's, beyond its 1 ps. On
+  the views' own parasitics every run agrees. It stands in signoff/pending
+  as `sdc-readback`.
+- Release 1.3's configuration was not run again for release 1.7; its
+  layout, views and settings are unchanged, and it passed in run 50.
+- The grade's worst setup path (+0.220 ns without fill, +0.167 ns with the
+  fill grounded) is the sequencer's enable of the register file's clock
+  gates, whose wire crosses the register file; the register file, the lanes
+  and the macros were not moved for it.
 - The grade has no spare flip-flop or gate in use and no metal-only change
   was tried on it. Its spares were placed by release 1.3's procedure and
   reach every flip-flop within 372 um (400 um asked).
@@ -532,8 +672,7 @@ What stays open:
 - The hand-off SDCs keep the slow corner's reference register at the fast
   corner, where port timing then differs from sign-off's by up to 5.4 ps
   (doc/integration.rst, sdc-readback).
-- Metal density is not checked (the block has no metal fill), and the
-  typical corner is not in rc-correlation, sdc-readback or path-classes.
+- The typical corner is not in rc-correlation, sdc-readback or path-classes.
 - Clock gating in the RTL was not added. `make clock-power` counts 1,264
   registers whose output changes on fewer than one in ten of their clock
   edges, 538 of them on the free clocks, with 2.38 mW of clock-pin internal
@@ -545,7 +684,8 @@ What stays open:
 - Tags set in one checkout do not travel with the repository, so releases
   are named by commit.
 
-No item is pending, and no locked limit was found to misstate the
+signoff/pending holds the two TM2.c rows of the density sign-offs and the
+grade's clock-network miss. No locked limit was found to misstate the
 requirements.
 
 RTL freeze: the RTL of commit d271261 is frozen as revision 1, and
@@ -558,7 +698,7 @@ test.
 | Document | Content |
 |---|---|
 | doc/interface.rst | ports, pixel format, correction arithmetic, tables, registers, resets, scan test procedure (revision 2) |
-| doc/plan.rst | units, pipeline, internal interfaces, clocks and modes, budgets, floorplan, spare cells, revision 2, capture fix |
+| doc/plan.rst | units, pipeline, internal interfaces, clocks and modes, budgets, floorplan, spare cells, revision 2, capture fix, 120 MHz grade, fill |
 | doc/design_review.rst | faults found in the plan, their fixes and the tests that cover them |
 | doc/verification.rst | testbench runs, coverage, mutants, own checks and what is not covered |
 | doc/integration.rst | what the chip provides and expects around the block |
@@ -584,10 +724,10 @@ IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 | `make final` | the base, the synthesis of revision 2, revision 2's metal-only stage and the capture fix, to the GDS of release 1.5 (`make revision` stops at revision 2) |
 | `make scan-capture` | the capture test on the released netlist (runs/scan_capture.txt); `make scan-capture-fault` swaps two flip-flops of the chain file |
 | `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF, hand-off SDCs of the three modes and scan chains in build/views |
-| `make signoff` | every stage from a clean checkout, the views, `signoff run` of revision 2 and of release 1.3, the project's own checks and the reports under runs/ |
+| `make signoff` | every stage from a clean checkout, the fill, the views, `signoff run` of filled release 1.5, of its density configuration and of release 1.3, the project's own checks, the fill reports and the reports under runs/ |
 | `make grade` | the 120 MHz grade from revision 2's synthesis to GDS in flow variant `grade_120` (`make grade-place` and `make grade-grt` stop earlier; `make grade-place` also checks the floorplan, the capture distances and the spares) |
 | `make grade-views` | the grade's views in build/views_120 |
-| `make signoff-grade` | the grade to GDS, its views, `signoff run signoff/monreale_dmc_120.toml`, its own reports under runs/grade_120/, the capture distances and the check of the grade's sources |
+| `make signoff-grade` | the grade to GDS, its fill, its views, `signoff run` of signoff/monreale_dmc_120.toml and its density configuration, its fill reports, its own reports under runs/grade_120/, the capture distances and the check of the grade's sources |
 | `make grade-probe` | sign-off timing of release 1.5's layout with the grade's constraints, and its path classes (runs/grade_120/probe_paths.txt) |
 | `make grade-sources` | writes the grade's SDC and sign-off settings from release 1.5's; `make grade-sources-check` holds the committed ones to them |
 | `make mask-diff`, `make eco-nets`, `make eco-slack` | the layers, nets and endpoint slack that revision 2 and the capture fix change against the base, and the capture fix against release 1.4 (runs/mask_diff.txt, runs/mask_diff_capture.txt, runs/eco_nets.txt, runs/eco_nets_capture.txt, runs/eco_slack.txt) |
@@ -595,6 +735,10 @@ IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 | `make clock-power` | the clock network's power split by kind, level and group, the registers' clock pins and the scan hops, on sign-off's parasitics and workload activity (runs/clock_power.txt) |
 | `make clock-trace` | the `clk` arrivals at the slow corner by gated group, on sign-off's parasitics (runs/clock_trace.txt) |
 | `make spare-report` | the spare cells by kind and area, their ties, supplies and `dont_touch`, the used spares and their nets, and each flip-flop's distance to the nearest cluster (runs/spares.txt) |
+| `make fill`, `make grade-fill` | the fill of release 1.5's layout (its front end from the base) and of the grade's, with the keep-out, the nets of the worst paths and the density report in build/fill/ |
+| `make fill-timing`, `fill-power`, `fill-capacitance`, `fill-reports` | setup and hold in every mode and corner, the power split, the capacitance added by net class, and the path classes, slews, clock arrivals and read ports, with the fill grounded and without (`grade-` versions for the grade) |
+| `make fill-mask-diff`, `make fill-abstract`, `make rcx-fill-case` | the base with release 1.5's front-end fill against filled release 1.5, the fill against the abstract's obstructions, and the extractor's small case |
+| `make fill-picture` | Metal2 and its fill over 60 x 40 um of the core (runs/fill_region.png) |
 | `make picture`, `make unit-picture` | the routed layout and the placement by unit, as PNG under runs/ |
 
 `make ci` is what CI runs (.ci/run), in about 25 minutes (24 min 11 s on
