@@ -163,8 +163,17 @@ The grade's own reports then gave::
 The read-back on the views' own parasitics passed in every mode and corner.
 On sign-off's parasitics without fill, the slow corner's port slacks moved
 by up to 11 ps, because the hand-off SDCs now name the register nearest the
-mean clock arrival with the fill grounded. Both misses stand in
-signoff/pending. Release 1.3's configuration was not run again.
+mean clock arrival with the fill grounded. Release 1.5's read-back moved
+by up to 5.3 ps the same way. Both misses stand in signoff/pending. Release
+1.3's configuration was not run again.
+
+Release 1.5's own checks in the same checkout: ``fill-parasitics``,
+``fill-capacitance``, ``fill-timing``, ``fill-power`` and ``fill-reports``
+and their four fault targets, ``rcx-fill-case`` and its fault,
+``fill-density-fault``, ``fill-abstract`` and its fault, ``check-abstract``,
+``integrator-rails``, ``read-ports``, ``clock-power`` and its fault,
+``path-classes`` and its fault, and ``pin-lock`` and its fault passed;
+``sdc-readback`` failed as above.
 
 Results with the fill
 ---------------------
@@ -175,6 +184,20 @@ grade's worst setup path stays the register file's clock-gate enable
 (+0.220 to +0.167 ns with the fill grounded), and the SRAM read classes gain
 slightly (grid read +0.992 to +1.005 ns), because their capture clocks
 arrive later. Hold gains at every fast corner (+0.032 to +0.034 ns).
+
+Metal-only lineage
+------------------
+
+The base of release 1.3 with release 1.5's front-end fill (``fill.py
+--front-end-from``, as ``make fill-base``) against filled release 1.5, by
+scripts/mask_diff.py in the working build on run 58's fill, whose files the
+clean checkout rebuilt digest for digest (runs/fill/mask_diff.txt)::
+
+    mask-diff: PASS: every front-end layer is unchanged (11 layers)
+
+Activ fill (1/22) is equal in both; every changed layer is a metal, via or
+metal fill layer. The clean checkout's ``make fill-mask-diff`` had not ended
+when this record was written.
 
 What was not run
 ----------------
