@@ -19,6 +19,7 @@ MIN_ROUTING_LAYER := $(call config_value,MIN_ROUTING_LAYER)
 MAX_ROUTING_LAYER := $(call config_value,MAX_ROUTING_LAYER)
 
 include tb/bench.mk
+include tests/reset/reset_bench.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/grade.mk
@@ -38,6 +39,7 @@ include scripts/mask_diff.mk
 include flow/fill.mk
 include scripts/fill_timing.mk
 include scripts/fill_picture.mk
+include scripts/reset_release.mk
 
 .PHONY: help ci signoff-function signoff-early signoff
 
@@ -52,7 +54,7 @@ help:
 	@echo "make signoff-grade  the whole sign-off of the filled 120 MHz grade and its density from a clean checkout"
 
 # Checks of every landing
-ci: signoff-function bench bench-regfile-fault xcheck xcheck-fault param-check param-check-fault no-tm2-fault \
+ci: signoff-function bench bench-regfile-fault bench-reset-outputs bench-reset-outputs-mutants rev2-sources-fault xcheck xcheck-fault param-check param-check-fault no-tm2-fault \
     place check-floorplan check-floorplan-fault placed-read-ports-fault placed-scan-shift placed-scan-shift-fault \
     placed-scan-chains placed-scan-capture placed-abstract views-rails views-pins signoff-early clock-power-fault placed-spares \
     grade-committed rcx-fill-case rcx-fill-case-fault
@@ -131,14 +133,15 @@ signoff: final views rev1-sources
 	$(MAKE) --no-print-directory scan-shift scan-capture scan-capture-fault || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-abstract integrator-rails sdc-readback \
-	  SDC_READBACK_VIEWS_SLOW_REPORT=$(FILL_OUT)/rev2_capture/timing/fill_figures.json || status=1; \
+	  SDC_READBACK_VIEWS_SLOW_REPORT=$(FILL_OUT)/rev3/timing/fill_figures.json || status=1; \
 	$(MAKE) --no-print-directory path-classes path-classes-fault integration-figures lane-cells || status=1; \
 	$(MAKE) --no-print-directory chip-pin-route chip-pin-route-fault pin-lock pin-lock-fault || status=1; \
 	$(MAKE) --no-print-directory lib-revisions rc-correlation slew-report || status=1; \
 	$(MAKE) --no-print-directory clock-power clock-power-fault clock-trace || status=1; \
 	$(MAKE) --no-print-directory spare-report spare-report-fault spare-chain-fault || status=1; \
 	$(MAKE) --no-print-directory base-digest base-digest-fault mask-diff mask-diff-fault eco-nets eco-nets-fault || status=1; \
-	$(MAKE) --no-print-directory bench-rev2-mutants || status=1; \
+	$(MAKE) --no-print-directory reset-release reset-release-fault rev2-sources-fault || status=1; \
+	$(MAKE) --no-print-directory bench-rev2-mutants bench-reset-outputs bench-reset-outputs-mutants || status=1; \
 	signoff run signoff/monreale_dmc_1_3.toml --out $(SIGNOFF_OUT)/monreale_dmc_1_3 || status=1; \
 	$(MAKE) --no-print-directory eco-slack eco-slack-fault || status=1; \
 	wait $$density || status=1; \

@@ -52,7 +52,8 @@ set tester_output 10.0
 # Resets
 # The bypass takes each pin to the synchronous reset of its logic, and
 # s_axil_aresetn also reaches a few clk flip-flops. Every reset flip-flop
-# samples it at its data pin, so the tester's reset is timed as data.
+# samples it at its data pin, so the tester's reset is timed as data there,
+# and by recovery and removal at the valid flip-flops that each pin clears.
 set_input_delay {*}$core_outside -max $tester_input [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
 set_input_delay {*}$register_outside -max $tester_input [get_ports s_axil_aresetn]

@@ -26,7 +26,8 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Hold both resets inactive, as the tester does while it shifts. With
 # test_mode high they reach every reset flip-flop directly, and those paths
-# belong to capture, which this mode does not time.
+# and the clears of the valid flip-flops belong to capture, which this mode
+# does not time.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports s_axil_aresetn]
 

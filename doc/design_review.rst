@@ -21,7 +21,10 @@ and the probe of release 1.5's layout at the grade's constraints before the
 grade's first placement run, and replayed the capture-register placement on
 the floorplan. Rows DR-50 to DR-58 come from the review of the fill plan of
 release 1.7, which read the plan and the density probe before the first fill
-run and estimated the fill of each layer on both unfilled layouts.
+run and estimated the fill of each layer on both unfilled layouts. Row DR-59
+gives the fault that revision 3 mends, which the updated testbench shows on
+revision 2's RTL, and rows DR-60 to DR-65 give the choices of that mend; their
+severity reads "choice".
 
 .. list-table::
    :header-rows: 1
@@ -581,3 +584,66 @@ run and estimated the fill of each layer on both unfilled layouts.
      - The integration notes give the datatype, the frame free of fill,
        the pin keep-outs, and that the chip's fill must exclude the block.
      - doc/integration.rst, Fill
+   * - DR-59
+     - ``s_axil_bvalid`` and ``s_axil_rvalid`` stay high for four or five
+       ``clk`` cycles after ``s_axil_aresetn`` falls, and ``m_axis_tvalid``
+       for two cycles after ``rst_n`` falls, because every flip-flop takes its
+       reset through the synchronizer. AXI and AXI4-Stream ask for VALID low
+       during a reset.
+     - high
+     - The five valid registers of the two ports (``s_axil_bvalid``,
+       ``s_axil_rvalid``, and ``m_axis_tvalid``, ``m_axis_tuser`` and
+       ``m_axis_tlast`` of lane 0) are cleared straight from their pin.
+     - bench ``resets``, ``dr1``, ``dr2_dr3`` and ``unlocked`` (which fail on
+       revision 2's RTL); ``make bench-reset-outputs``
+   * - DR-60
+     - A clear straight from the pin releases at any time against the clock,
+       and a register whose data input differs from its output there can go
+       metastable.
+     - choice
+     - The five registers keep the synchronized reset as well, which holds
+       their data input at 0 at the first two edges after the pin rises, so
+       the release needs no removal check in function.
+     - ``make reset-release`` and ``reset-release-fault`` on the final
+       netlists; sign-off ``equiv`` and ``rtl``
+   * - DR-61
+     - Clearing every register from the pin would undo DR-12 for the
+       registers that drive macro pins or the other domain.
+     - choice
+     - Only the five registers that drive nothing but output pins take the
+       pin. Every other register keeps its retimed reset.
+     - sign-off ``crossings`` (reset scheme on every other register); bench
+       ``resets``
+   * - DR-62
+     - The interface holds TUSER and TLAST low while TVALID is low, so a
+       TVALID that falls with the pin would leave them to the synchronizer.
+     - choice
+     - TUSER and TLAST are cleared with TVALID.
+     - ``make bench-reset-outputs`` and ``bench-reset-outputs-mutants``
+   * - DR-63
+     - Revision 3 must reach both laid-out layouts without new base layers.
+     - choice
+     - The clears are wired in the metal layers on spare buffers of release
+       1.5's and of the grade's layout, routed on Metal1 to Metal4, with no
+       cell added, removed, resized or moved.
+     - sign-off ``frozen``, ``equiv`` and ``rtl``; ``make mask-diff`` and
+       ``grade-mask-diff``; ``make eco-nets``
+   * - DR-64
+     - The new arcs from the reset pins to the clears must be timed in every
+       mode.
+     - choice
+     - In ``func`` the 4 ns bound from each reset pin covers the recovery
+       check of the clears and the hold exception drops removal (DR-60). In
+       ``capture`` both are timed from the tester's input window. ``shift``
+       holds both pins high.
+     - sign-off ``slack`` (recovery and removal items), ``constrained`` and
+       ``exceptions``; ``make scan-capture``
+   * - DR-65
+     - Revision 1's sources were rebuilt by undoing revision 2's patch on
+       ``rtl/``, which revision 3 changes.
+     - choice
+     - Revision 2's files are rebuilt first by undoing ``eco/revision3.patch``
+       and held to ``eco/revision2.sha256``. Revision 1's are rebuilt from
+       them. The base, revision 2 and the grade's own layout are built from
+       these copies.
+     - ``make rev2-sources`` and ``rev1-sources``; ``make base-digest``

@@ -93,6 +93,7 @@ After a core reset the line count is unknown, and no beat is corrected until
 the first beat with TUSER high. That TUSER sets no ``EARLY_FRAME``. While
 lines are not counted, the block loads the tables of line 0 after every
 line, so the first TUSER finds line 0 ready when the blanking below is kept.
+A first TUSER beat in the middle of a line may find line 0 ready or not.
 Line numbers then run from 0 to ``FRAME_LINES`` - 1 and start again at 0.
 
 Between the TLAST beat of a line and the first beat of the next line there
@@ -291,9 +292,10 @@ register. The core reset does not.
 The column macros are busy in the cycle after every accepted beat, and the
 row and grid macros while the line sequencer loads them. A table access waits
 for a cycle in which its macro is not busy. If it finds none within 1,024
-``clk`` cycles, it ends with SLVERR, has no effect, and sets
-``TABLE_TIMEOUT``. With the blanking given above, every access completes
-within one line time.
+``clk`` cycles of its arrival at the core, it ends with SLVERR, has no
+effect, and sets ``TABLE_TIMEOUT``. With the blanking given above, every
+access completes within 528 ``clk`` cycles (480 beats and 48 idle cycles) of
+its address handshake.
 
 Tables while video runs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,8 +323,10 @@ Registers
 ---------
 
 The register page lies at 0x0000 to 0x0FFF. Registers honour
-``s_axil_wstrb`` byte by byte. Addresses that the tables below do not list,
-inside or outside the page, read as 0, ignore writes and answer OKAY.
+``s_axil_wstrb`` byte by byte. Addresses that neither the register table
+below nor the table map (Tables) lists (such as 0x1000 to 0x3FFF, 0x7000 to
+0x7FFF, 0x9000 to 0xBFFF and 0xE000 to 0xFFFF), inside or outside the page,
+read as 0, ignore writes and answer OKAY.
 ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` are ignored.
 
 =======  ============  ======  ============  ===========================================
@@ -339,6 +343,8 @@ Offset   Name          Access  Reset         Fields
                                              [4] ``TABLE_TIMEOUT``, [5] ``SHORT_LINE``
 0x0014   ``POSITION``  RO      0x00000000    [11:0] current line, [31] ``LOCKED``
 =======  ============  ======  ============  ===========================================
+
+Bits that the table gives no field read as 0 and ignore writes.
 
 ``ID[7:0]`` gives the revision. This page describes revision 2 (0x02), which
 adds ``SHORT_LINE``. In revision 1 (0x01) ``STATUS[5]`` is never set, reads
@@ -361,7 +367,11 @@ handshake. An event after
 ``s_axil_bvalid`` rises is never lost. An event and a clear in between may
 leave the bit either way. ``POSITION`` gives the line number of the last
 accepted beat, and ``LOCKED`` is 1 while lines are counted, that is from a
-TUSER beat until a core reset or a ``LONG_FRAME`` event.
+TUSER beat until a core reset or a ``LONG_FRAME`` event. While ``LOCKED`` is 0
+the line field is undefined.
+
+A read of ``STATUS`` or ``POSITION`` returns the state at one ``clk`` edge
+between its address handshake and the rise of ``s_axil_rvalid``.
 
 AXI4-Lite port
 --------------
@@ -374,13 +384,15 @@ response follows some cycles after the request, more for a table access than
 for a register. A table access that has to wait for its macro can take up to
 1,024 ``clk`` cycles.
 
-A table access is answered SLVERR, with no effect, when the core is in reset
+A table access arrives at the core three ``clk`` cycles after its address
+handshake. It is answered SLVERR, with no effect, when the core is in reset
 while it is waiting, or when it arrives while the core is in reset. A table
 write whose macro access has started completes and is answered OKAY even if
 the core reset asserts before the response. A table read whose data has not
 been captured when the core reset takes effect is answered SLVERR. The read
-data of a SLVERR response are undefined. Register accesses are served in
-either case. ``STATUS`` and ``POSITION`` read as 0 while the core is in
+data of a SLVERR response are undefined. Register accesses and low-half
+column writes, which only fill the staging register, are served in either
+case. ``STATUS`` and ``POSITION`` read as 0 while the core is in
 reset.
 
 Resets
@@ -393,6 +405,11 @@ edge after the pin rises is the first at which the logic works again. Both clock
 reset is low. In ``test_mode`` the synchronizers are bypassed, and each pin
 acts at the next rising clock edge (Test, below). The minimum low times
 below apply in function.
+
+Five output flip-flops are also cleared directly by their pin, as soon as it
+falls: ``s_axil_bvalid`` and ``s_axil_rvalid`` by ``s_axil_aresetn``, and
+``m_axis_tvalid``, ``m_axis_tuser`` and ``m_axis_tlast`` by ``rst_n``. They
+stay low until the logic behind them works again.
 
 =====================  ========================  ==============================================
 Reset                  Minimum low time          Clears
@@ -408,15 +425,17 @@ Reset                  Minimum low time          Clears
                        ``s_axil_aclk``           ``FRAME`` and the column staging register
 =====================  ========================  ==============================================
 
-While the core is in reset no beat is accepted, ``m_axis_tvalid`` is low, and
-table accesses end with SLVERR as given above. Output beats stop at the edge
-at which the reset takes effect, and the beats then in flight are lost.
-Beats presented in the three cycles after ``rst_n`` rises may or may not be
-accepted. The tables
-in the macros keep their contents through both resets.
+While the core is in reset no beat is accepted, and table accesses end with
+SLVERR as given above. Because ``m_axis_tvalid`` falls with the pin, every
+output beat due after ``rst_n`` falls is lost. The beat due at the ``clk``
+edge at which the pin falls may or may not appear. Beats presented in the
+three cycles after ``rst_n`` rises may or may not be accepted. The tables in
+the macros keep their contents through both resets.
 
-While the register domain is in reset, ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. A table
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` go low at the
+edge at which the register reset takes effect and stay low while the register
+domain is in reset. ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the
+moment the pin falls until the register logic works again. A table
 access that the core has not started is dropped, and one that it has started
 completes without a response. Video goes on with the frame copies that the
 core holds, and the next TUSER beat copies the reset values.
@@ -464,17 +483,21 @@ outputs             ``scan_out`` strobed         strobed                      st
   capture cycle makes every flip-flop that its reset clears take its reset
   value at the capture edge, and a pin high leaves them to their functional
   next state. ``s_axil_aresetn`` also reaches the table engine and
-  ``STATUS`` in the core domain. No flip-flop has an asynchronous reset, so
-  assertion and release of a reset are the same setup and hold at the
-  flip-flops' data pins, timed in mode ``capture`` from the input window. The
-  synchronizers' first stages capture the pins as well. Both pins are high
-  throughout load and unload.
+  ``STATUS`` in the core domain. The reset flip-flops take the pin at their
+  data pins, with setup and hold timed in mode ``capture`` from the input
+  window. The synchronizers' first stages capture the pins as well. The five
+  output flip-flops of Resets are also cleared directly by their pin. A pin low
+  in the capture cycle clears them as soon as it falls, and the release of
+  their clear is timed in mode ``capture`` by recovery and removal from the
+  input window. Both pins are high throughout load and unload, so the clears
+  are inactive while shifting.
 - Clock gates. Each clock gate is open in load and unload, since
   ``scan_en`` is its test enable. In the capture cycle a gate passes the
   capture edge only if its functional enable, computed from the loaded
   state, is 1, and flip-flops behind a closed gate keep their loaded value.
 - Outputs. Every output comes from a flip-flop, so in the capture cycle the
-  outputs show the loaded state.
+  outputs show the loaded state, except that the five outputs that a reset
+  pin clears directly (Resets) are low while that pin is low.
 - SRAMs. The six macros are clocked on ``clk`` in every cycle and are read or
   written as the state then in the flip-flops selects: in load and unload by
   the bits passing through the chains, in the capture cycle by the pattern.

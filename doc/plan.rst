@@ -235,10 +235,23 @@ Resets
 ~~~~~~
 
 Each reset is synchronized on both edges by two flip-flops on its own clock,
-and every reset flip-flop in the design takes it synchronously. A flip-flop
-that drives a macro pin or the other domain therefore changes only at a clock
-edge, also when a reset asserts, and never inside the macro's or the other
-domain's setup window. In ``test_mode`` the synchronizer is bypassed.
+and the logic takes it synchronously. A flip-flop that drives a macro pin or
+the other domain therefore changes only at a clock edge, also when a reset
+asserts, and never inside the macro's or the other domain's setup window. In
+``test_mode`` the synchronizer is bypassed.
+
+Five flip-flops also take their pin at an asynchronous clear (``RESET_B``),
+because AXI and AXI4-Stream require VALID to be low during a reset (AMBA AXI
+Protocol Specification, Clock and reset, and AMBA AXI4-Stream Protocol
+Specification, Reset). They are ``s_axil_bvalid`` and ``s_axil_rvalid``,
+cleared by ``s_axil_aresetn``, and lane 0's output registers of
+``m_axis_tvalid``, ``m_axis_tuser`` and ``m_axis_tlast``, cleared by
+``rst_n``. They drive only output pins and keep the synchronized reset as
+well. At the first two edges after a pin rises
+that reset still holds them, and they load 0 whether the clear releases
+before or after the edge. The release therefore needs no timing against the
+clock. In ``func`` the route from each pin to these clears is bounded at
+4 ns, like the route to its synchronizer (constraints/func.sdc, Resets).
 
 Clocks and modes
 ----------------
@@ -268,8 +281,9 @@ differences from ``func``:
 - The resets come from the pins through the ``test_mode`` bypass, so the
   reset nets are data paths from two ports to the data pins of every
   flip-flop with a reset and to the synchronizers' first stages, with setup
-  and hold. Since every reset is synchronous, they are the whole of the reset
-  timing in test; there is no recovery or removal arc.
+  and hold. They also reach the asynchronous clears of the five valid
+  flip-flops (Resets), whose release is timed by recovery and removal from
+  the input window.
 - The clock gates run on their functional enables, as in ``func``, with
   their gating checks at 40 ns.
 - Both clocks pulse in the same cycle, so the paths between the domains are
@@ -459,11 +473,11 @@ Reset lengths
 
 Each synchronizer passes a reset edge after two edges of its clock. A core
 reset held for 4 ``clk`` cycles is therefore seen inside for at least two
-edges, which clears every valid bit of the 12 stages at once (they reset
-synchronously), the sequencer, the engine and its tags. A register reset of
-4 ``s_axil_aclk`` cycles is seen inside for at least two register edges,
-that is four core edges, during which the engine follows ``req_tag`` and
-drops an access that it has not started.
+edges, which clears every valid bit of the 12 stages at once, the sequencer,
+the engine and its tags. A register reset of 4 ``s_axil_aclk`` cycles is
+seen inside for at least two register edges, that is four core edges, during
+which the engine follows ``req_tag`` and drops an access that it has not
+started.
 
 Floorplan
 ---------
@@ -647,10 +661,11 @@ Spare cells
 The base layers carry spare cells, so that a functional change after tape-out
 can be made in the metal layers only. The spares are sized from the changes
 that this block is likeliest to need. The counts below were taken from the
-RTL and from release 1.2's netlist, where every flip-flop is an
-``sg13g2_sdfrbpq_1`` (repair upsizes five to ``_2``) with ``RESET_B`` tied
-high and every reset is logic in front of ``D``. Cell names leave out the
-``sg13g2_`` prefix.
+RTL and from release 1.2's netlist. Every flip-flop is an
+``sg13g2_sdfrbpq_1`` (repair upsizes five to ``_2``), and every reset is
+logic in front of ``D``. ``RESET_B`` is tied high except at the five valid
+flip-flops (Resets), which take their reset pin there as well. Cell names
+leave out the ``sg13g2_`` prefix.
 
 =========================================  ===================================================  ==========================
 Change                                     Cells                                                Units
@@ -750,11 +765,11 @@ Revision 2
 
 Revision 2 adds ``STATUS[5]`` (``SHORT_LINE``) and moves ``ID[7:0]`` from 0x01
 to 0x02 (doc/interface.rst). It is made in the metal layers of release 1.3,
-whose base layers, outline, pins and clock tree stay as they are. The RTL in
-``rtl/`` is revision 2. Release 1.3's sources are kept as the patch
-``eco/revision2.patch`` (from ``make eco-patch``), which ``make rev1-sources``
-undoes on a copy in ``build/rev1``. The copy must match the digest
-``eco/revision1.sha256``, and the base layout is built from it.
+whose base layers, outline, pins and clock tree stay as they are. Release
+1.3's sources are kept as the patch ``eco/revision2.patch``, which ``make
+rev1-sources`` undoes on a copy of revision 2's files in ``build/rev1``
+(Revision 3, below). The copy must match the digest ``eco/revision1.sha256``,
+and the base layout is built from it.
 
 The RTL change is the smallest that the interface allows. ``u_sequencer``
 raises ``ev_short_line`` for a valid TLAST beat whose index is below 479 while
@@ -840,6 +855,54 @@ gain or lose a pin routed again below Metal5, every other wire put back from
 its copy. Each of the two input nets loses its first stage's pin, whose wire
 must go, so both are routed again whole rather than given a branch. The
 spare buffers' shared tie net loses two pins for the same reason.
+
+Revision 3
+----------
+
+Revision 3 clears ``s_axil_bvalid``, ``s_axil_rvalid`` and lane 0's
+``m_axis_tvalid``, ``m_axis_tuser`` and ``m_axis_tlast`` straight from their
+reset pins (Resets). ``ID`` stays 0x02, since no register changes. It is made
+in the metal layers of release 1.5 and of the grade, whose base layers,
+outline, pins and clock tree stay as they are. The RTL in ``rtl/`` is
+revision 3. Revision 2's files, the RTL, the testbench and the two functional
+SDC files of release 1.7, are kept as the patch ``eco/revision3.patch`` (from
+``make eco-patch``), which ``make rev2-sources`` undoes on a copy in
+``build/rev2``. The copy must match ``eco/revision2.sha256``. The base,
+revision 2, the capture fix and the grade's own layout are built from that
+copy, and revision 1's sources from it in turn, so those layouts stay as
+released.
+
+Each of the five registers is an ``sdfrbpq_1`` whose ``RESET_B`` was tied
+high and whose ``D`` logic already holds the synchronized reset, which
+revision 3 keeps. The patch moves each ``RESET_B`` from its tie net to the net
+of its pin's input buffer, through spare buffers where the register lies far
+from the pin. ``eco/revision3.tcl`` wires release 1.5 and
+``eco/revision3_120.tcl`` the grade:
+
+=================  ==================  ==========================================  ================
+Layout             Pin                 Spare buffers (cluster), in order           Registers
+=================  ==================  ==========================================  ================
+1.5                ``rst_n``           20, 18, 9 (510 to 550 um apart)             TVALID, TUSER,
+                                                                                   TLAST
+1.5                ``s_axil_aresetn``  20 (530 um from the pin)                    BVALID
+1.5                ``s_axil_aresetn``  none (150 um)                               RVALID
+grade              ``rst_n``           23, 19, 20, 7 (240 to 490 um apart)         TVALID, TUSER,
+                                                                                   TLAST
+grade              ``s_axil_aresetn``  23 (280 um from the pin)                    BVALID
+grade              ``s_axil_aresetn``  none (140 um)                               RVALID
+=================  ==================  ==========================================  ================
+
+The stage is ``flow/eco_spares.tcl`` again, on the routed database of release
+1.5 (flow variant ``rev3``) and of the grade (``grade_120_rev3``), under the
+rules of revision 2. The new nets are routed globally on Metal1 to Metal3.
+With Metal4 the grade's first run left two nets over the antenna ratio at a
+buffer input. The revision-3 synthesis goes beside each layout as the netlist
+that ``equiv`` proves it against. Its five registers carry new names, and the
+patch's ``pin_clear`` lines give them to the capture test. ``make
+reset-release`` proves on each final netlist that both synchronizer stages
+take their pin in turn, that each clear follows its pin, and that each
+register's ``D`` is 0 while the synchronizer's second stage is 0, the reason
+for the removal exception in ``func``.
 
 120 MHz grade
 -------------

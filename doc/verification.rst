@@ -184,10 +184,40 @@ which confirms that only the checker sees that mutant.
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutants checks run in CI. On the revision-2 RTL
+Sign-off's coverage and mutants checks run in CI. On the revision-3 RTL
 with the bench of this commit, ``signoff run signoff/monreale_dmc.toml --only
-design,bench,coverage,mutants --out build/signoff/bench_rev2`` gave SIGNOFF
-PARTIAL with all four groups passed:
+lock,design,bench,coverage,mutants --out build/signoff/function`` gave SIGNOFF
+PARTIAL with all five groups passed (run 61):
+
+===========================  ==========================  =========
+Figure                       Result                      Bar
+===========================  ==========================  =========
+bench runs passed            11 of 11                    40 s
+lines covered                99.65%                      90%
+branches covered             99.57%                      90%
+mutants caught, all          28 of 30                    26 of 30
+mutants caught, control      20 of 20 (2 proved          14 of 20
+                             equivalent)
+===========================  ==========================  =========
+
+Revision 3 changed the text of three RTL files, and with it the draw. Its
+new survivor, mutant 5, leaves lane 0's TUSER register without any reset.
+The locked bench checks TVALID during a reset but not TUSER, so that mutant
+passes it. ``make bench-reset-outputs-mutants`` catches it
+(tests/cases/reset_outputs_user_kept.patch) with the bench of
+tests/reset/dmc_reset_outputs_tb.sv, which holds TVALID, TUSER and TLAST
+low while ``rst_n`` is low, TUSER and TLAST low while TVALID is low, and
+BVALID and RVALID low while ``s_axil_aresetn`` is low, over 90 resets a run
+at random phases. That bench cannot join sign-off's mutants check as an
+extra bench. With no mutant on, sign-off's mutant build of the RTL (the
+netlist that Yosys reads, simulated in Verilator) keeps ``m_axis_tuser``
+high after ``rst_n`` falls: the build gates that register's clear with the
+select of mutant 5 through an OR, and a probe saw the gated clear fall
+while the register kept its value. The same bench passes on the RTL in
+Verilator, and the check stays an own one.
+
+On the revision-2 RTL with the bench of release 1.7, the same command gave
+these figures:
 
 ===========================  ==========================  =========
 Figure                       Result                      Bar
@@ -328,6 +358,15 @@ density report             a cell, and the density table of every layer         
                            fill grounded                                        missing
 ``make fill-power``        the power split with and without fill, the clock     the clock group dropped from
                            network within the grade's 7.1 mW                    the results
+``make bench-reset-        TVALID, TUSER, TLAST, BVALID and RVALID low while    four mutants: TUSER or TLAST
+outputs``                  their pin is low, TUSER and TLAST low while TVALID   never reset, TVALID or BVALID
+                           is low, 90 resets a run at random phases, 3 seeds    reset only synchronously
+``make reset-release``     on each final netlist: both synchronizer stages      release 1.5's netlist, where
+                           take their pin in turn, each clear follows its       every clear is tied high
+                           pin, each register's ``D`` is 0 while the second
+                           stage is 0
+``make rev2-sources``,     revision 2's and revision 1's files, rebuilt by      a digest of revision 2 changed
+``rev1-sources``           undoing the patches, equal to their digests
 =========================  ===================================================  ===============================
 
 The scan-order step of the flow (flow/scan_order.tcl) also checks that every

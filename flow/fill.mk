@@ -2,7 +2,7 @@
 
 FILL_OUT = build/fill
 FILL_LAYOUTS = $(FLOW_WORK)/results/ihp-sg13g2/monreale_dmc
-FILL_VARIANT ?= rev2_capture
+FILL_VARIANT ?= rev3
 FILL_FEOL_SOURCE ?= $(FILL_LAYOUTS)/base/6_final.gds
 FILL_DIR = $(FILL_OUT)/$(FILL_VARIANT)
 FILL_GDS_IN = $(FILL_LAYOUTS)/$(FILL_VARIANT)/6_final.gds
@@ -79,11 +79,11 @@ FILL_SETTINGS = $(FILL_VARIANT) $(FILL_CRITICAL_SLACK) $(FILL_ARGS)
 
 # Fill release 1.5, whose front end is the base of release 1.3
 fill:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fill-stage FILL_VARIANT=rev2_capture FILL_FEOL_SOURCE=$(FILL_LAYOUTS)/base/6_final.gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fill-stage FILL_VARIANT=rev3 FILL_FEOL_SOURCE=$(FILL_LAYOUTS)/base/6_final.gds
 
 # Fill the 120 MHz grade, which has a front end of its own
 grade-fill:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fill-stage FILL_VARIANT=grade_120 FILL_FEOL_SOURCE=$(FILL_LAYOUTS)/grade_120/6_final.gds \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fill-stage FILL_VARIANT=grade_120_rev3 FILL_FEOL_SOURCE=$(FILL_LAYOUTS)/grade_120/6_final.gds \
 	  FILL_FUNC_SDC=constraints/grade_120/func.sdc FILL_ABSTRACT=views/grade_120/monreale_dmc.lef
 
 fill-stage:
@@ -117,9 +117,9 @@ FILL_BASE_DIR = $(FILL_OUT)/base
 
 fill-base: fill
 	@$(call fill_unchanged,$(FILL_BASE_DIR),FILL_ARGS,scripts/fill.py flow/fill.mk $(FILL_LAYOUTS)/base/6_final.gds \
-	  $(FILL_OUT)/rev2_capture/fill.gds); \
+	  $(FILL_OUT)/rev3/fill.gds); \
 	$(FILL_PYTHON) scripts/fill.py --input $(FILL_LAYOUTS)/base/6_final.gds --feol-source $(FILL_LAYOUTS)/base/6_final.gds \
-	  --front-end-from $(FILL_OUT)/rev2_capture/fill.gds --filled-gds $(FILL_BASE_DIR)/monreale_dmc_fefill.gds \
+	  --front-end-from $(FILL_OUT)/rev3/fill.gds --filled-gds $(FILL_BASE_DIR)/monreale_dmc_fefill.gds \
 	  2>&1 | tee $(FILL_BASE_DIR)/fill.log; \
 	$(call fill_done,$(FILL_BASE_DIR))
 
@@ -127,7 +127,7 @@ fill-base: fill
 # Every layer below Metal1, the fill datatypes included, must be equal, and the Activ fill
 # must have been compared.
 fill-mask-diff: fill-base
-	$(MASK_DIFF_RUN) $(FILL_BASE_DIR)/monreale_dmc_fefill.gds $(FILL_OUT)/rev2_capture/monreale_dmc_filled.gds \
+	$(MASK_DIFF_RUN) $(FILL_BASE_DIR)/monreale_dmc_fefill.gds $(FILL_OUT)/rev3/monreale_dmc_filled.gds \
 	  monreale_dmc $(FILL_OUT)/mask_diff.txt
 	grep -E '^Activ\.filler +1/22 +unchanged$$' $(FILL_OUT)/mask_diff.txt
 	@echo "fill-mask-diff: the base with release 1.5's front-end fill equals filled release 1.5 below Metal1"
@@ -138,7 +138,7 @@ FILL_FAULT_OUT = $(FILL_OUT)/fault
 fill-density-fault: fill
 	@rm -rf $(FILL_FAULT_OUT)
 	@mkdir -p $(FILL_FAULT_OUT)
-	$(FILL_PYTHON) tests/cases/fill_density_cases.py $(FILL_OUT)/rev2_capture/monreale_dmc_filled.gds $(FILL_FAULT_OUT)
+	$(FILL_PYTHON) tests/cases/fill_density_cases.py $(FILL_OUT)/rev3/monreale_dmc_filled.gds $(FILL_FAULT_OUT)
 	@status=0; \
 	run_case() { \
 	    name=$$1; expected=$$2; shift 2; \
@@ -167,7 +167,7 @@ FILL_ABSTRACT_CHECK = $(FILL_PYTHON) scripts/fill_abstract.py
 
 .PHONY: fill-abstract fill-abstract-fault grade-fill-abstract
 fill-abstract:
-	$(FILL_ABSTRACT_CHECK) $(FILL_OUT)/rev2_capture/fill.gds views/monreale_dmc.lef
+	$(FILL_ABSTRACT_CHECK) $(FILL_OUT)/rev3/fill.gds views/monreale_dmc.lef
 
 grade-fill-abstract:
 	$(FILL_ABSTRACT_CHECK) $(FILL_OUT)/grade_120/fill.gds views/grade_120/monreale_dmc.lef
@@ -178,7 +178,7 @@ fill-abstract-fault:
 	@sed -f tests/cases/fill_abstract_obs.sed views/monreale_dmc.lef > $(FILL_FAULT_OUT)/raised.lef
 	@if cmp -s views/monreale_dmc.lef $(FILL_FAULT_OUT)/raised.lef; then \
 	  echo "fill-abstract-fault: the case changed nothing"; exit 1; fi
-	@if $(FILL_ABSTRACT_CHECK) $(FILL_OUT)/rev2_capture/fill.gds $(FILL_FAULT_OUT)/raised.lef \
+	@if $(FILL_ABSTRACT_CHECK) $(FILL_OUT)/rev3/fill.gds $(FILL_FAULT_OUT)/raised.lef \
 	  > $(FILL_FAULT_OUT)/abstract.log 2>&1; then \
 	  echo "fill-abstract-fault: the check passed a raised obstruction"; exit 1; fi
 	@grep "FAIL: .*outside the abstract's obstruction" $(FILL_FAULT_OUT)/abstract.log || \
@@ -188,7 +188,7 @@ fill-abstract-fault:
 # Compare the base without fill against filled release 1.5, which the comparison must reject
 fill-mask-diff-fault: fill
 	@mkdir -p $(FILL_FAULT_OUT)
-	@if $(MASK_DIFF_RUN) $(FILL_LAYOUTS)/base/6_final.gds $(FILL_OUT)/rev2_capture/monreale_dmc_filled.gds \
+	@if $(MASK_DIFF_RUN) $(FILL_LAYOUTS)/base/6_final.gds $(FILL_OUT)/rev3/monreale_dmc_filled.gds \
 	    monreale_dmc $(FILL_FAULT_OUT)/mask_diff.txt > $(FILL_FAULT_OUT)/mask_diff.log 2>&1; then \
 	  echo "fill-mask-diff-fault: the base without front-end fill passed"; exit 1; fi
 	@grep -m 1 "^mask-diff: FAIL: front-end layers changed: Activ.filler 1/22" $(FILL_FAULT_OUT)/mask_diff.log || \

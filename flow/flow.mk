@@ -8,13 +8,25 @@ FLOW_SDC = constraints/func.sdc
 BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/monreale_dmc/base
 REVISION_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/monreale_dmc/rev2
 CAPTURE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/monreale_dmc/rev2_capture
-FLOW_RESULTS = $(CAPTURE_RESULTS)
+RESET_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/monreale_dmc/rev3
+FLOW_RESULTS = $(RESET_RESULTS)
 FLOW_STAMPS = $(BASE_RESULTS)/stamps
 FLOW_STAGES = synth floorplan place check cts grt route eco final
-REVISION_STAGES = revision_synth revision_eco revision_final capture_eco capture_final
+REVISION_STAGES = revision_synth revision_eco revision_final capture_eco capture_final reset_synth reset_eco reset_final
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+# Revision 2's sources
+# The base and revision 2 are built from revision 2's files, rebuilt in build/rev2 from
+# eco/revision3.patch and held to eco/revision2.sha256, so that revision 3 leaves them as
+# they are.
+REV2_DIR = build/rev2
+REV2_SUMS = eco/revision2.sha256
+REV2_FILES = $(shell awk '{ print $$2 }' $(REV2_SUMS))
+REV2_RTL = $(patsubst %,$(abspath $(REV2_DIR))/%,$(filter rtl/%,$(REV2_FILES)))
+REV2_SDC = $(REV2_DIR)/constraints/func.sdc
+
+ORFS_CURRENT = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(NUM_CORES)
+ORFS = $(ORFS_CURRENT) SDC_FILE=$(abspath $(REV2_SDC))
 
 # Hash the inputs of each stage
 # The checkout is laid anew each session, so file dates say nothing about what changed.
@@ -24,11 +36,20 @@ stage_hash = $(firstword $(shell { echo $(1); $(4) \
   awk -v want='$(2)' '/^\# [A-Z][a-z]+( tree)?$$/ { section = substr($$0, 3) } !/^\#/ && index("|" want "|", "|" section "|")' $(FLOW_CONFIG); \
   sha256sum $(sort $(wildcard $(3))) /dev/null; } | sha256sum))
 
+# Hash a stage built from revision 2's files
+# Files of $(5) are listed by their digests in eco/revision2.sha256, in the place that
+# sha256sum of the files would print them.
+frozen_hash = $(firstword $(shell { echo $(1); $(4) \
+  awk -v want='$(2)' '/^\# [A-Z][a-z]+( tree)?$$/ { section = substr($$0, 3) } !/^\#/ && index("|" want "|", "|" section "|")' $(FLOW_CONFIG); \
+  { sha256sum $(sort $(wildcard $(3))) /dev/null | sed '$$d'; \
+    awk 'index(" $(5) ", " " $$2 " ")' $(REV2_SUMS); } | LC_ALL=C sort -k 2; sha256sum /dev/null; } | sha256sum))
+
 # The base layers come from revision 1, whose sources are rebuilt in build/rev1 and held to
 # eco/revision1.sha256. Its RTL lines stand where sha256sum of the files would print them.
 synth_hash := $(firstword $(shell { echo; yosys -V; openroad -version; \
   awk '/^\# [A-Z][a-z]+( tree)?$$/ { section = substr($$0, 3) } !/^\#/ && index("|Design|Macros|Corners|Synthesis|", "|" section "|")' $(FLOW_CONFIG); \
-  sha256sum $(sort $(FLOW_SDC) flow/layer_rc.tcl); grep '  rtl/' eco/revision1.sha256; sha256sum /dev/null; } | sha256sum))
+  { grep '  $(FLOW_SDC)$$' $(REV2_SUMS); sha256sum flow/layer_rc.tcl; } | LC_ALL=C sort -k 2; \
+  grep '  rtl/' eco/revision1.sha256; sha256sum /dev/null; } | sha256sum))
 floorplan_hash := $(call stage_hash,$(synth_hash),Floorplan,flow/floorplan.tcl flow/pockets.tcl flow/scan_replace.tcl flow/pdn.tcl \
   flow/make_tracks.tcl flow/fastroute.tcl)
 place_hash := $(call stage_hash,$(floorplan_hash),Pins|Placement,flow/pins.tcl flow/scan_stitch.tcl flow/pre_resize.tcl flow/spares.tcl \
@@ -44,7 +65,8 @@ final_hash := $(call stage_hash,$(eco_hash),Finishing)
 # Revision 2 in the metal layers of the base
 # The patch is routed globally below Metal5, so that the grid's layer keeps its masks.
 ECO_TOP_LAYER = Metal4
-revision_synth_hash := $(call stage_hash,,Design|Macros|Corners|Synthesis,rtl/*.sv $(FLOW_SDC) flow/layer_rc.tcl,yosys -V; openroad -version;)
+revision_synth_hash := $(call frozen_hash,,Design|Macros|Corners|Synthesis,flow/layer_rc.tcl,yosys -V; openroad -version;,\
+  $(filter rtl/%.sv,$(REV2_FILES)) $(FLOW_SDC))
 revision_eco_hash := $(call stage_hash,$(final_hash) $(revision_synth_hash),,flow/eco_spares.tcl eco/revision2.tcl,echo $(ECO_TOP_LAYER);)
 revision_final_hash := $(call stage_hash,$(revision_eco_hash),Finishing)
 
@@ -55,13 +77,22 @@ CAPTURE_TOP_LAYER = Metal3
 capture_eco_hash := $(call stage_hash,$(revision_final_hash),,flow/eco_spares.tcl eco/capture.tcl,echo $(CAPTURE_TOP_LAYER);)
 capture_final_hash := $(call stage_hash,$(capture_eco_hash),Finishing)
 
+# Revision 3 in the metal layers of release 1.5
+# Its nets run 250 to 550 um between spare buffers. With Metal4 guides the grade's run
+# left two of them over the antenna ratio at a buffer input, and a diode would be a new
+# cell. Guides up to Metal3, as for the capture fix, keep each net on the layers below.
+RESET_TOP_LAYER = Metal3
+reset_synth_hash := $(call stage_hash,,Design|Macros|Corners|Synthesis,rtl/*.sv $(FLOW_SDC) flow/layer_rc.tcl,yosys -V; openroad -version;)
+reset_eco_hash := $(call stage_hash,$(capture_final_hash) $(reset_synth_hash),,flow/eco_spares.tcl eco/revision3.tcl,echo $(RESET_TOP_LAYER);)
+reset_final_hash := $(call stage_hash,$(reset_eco_hash),Finishing)
+
 stamp = $(FLOW_STAMPS)/$(1).$($(1)_hash)
 stages_from = $(if $(filter $(1),$(firstword $(2))),$(2),$(call stages_from,$(1),$(wordlist 2,99,$(2))))
 
 # Clear the stamps of a stage and of every stage after it
 clear_stamps = mkdir -p $(FLOW_STAMPS) && rm -f $(foreach stage,$(call stages_from,$(1),$(FLOW_STAGES) $(REVISION_STAGES)),$(FLOW_STAMPS)/$(stage).*)
 
-.PHONY: synth floorplan place cts grt route eco base revision_synth revision final
+.PHONY: synth floorplan place cts grt route eco base revision_synth revision capture reset_synth final
 
 synth: $(call stamp,synth)
 floorplan: $(call stamp,floorplan)
@@ -73,30 +104,71 @@ eco: $(call stamp,eco)
 base: $(call stamp,final)
 revision_synth: $(call stamp,revision_synth)
 revision: $(call stamp,revision_final)
-final: $(call stamp,capture_final)
+capture: $(call stamp,capture_final)
+reset_synth: $(call stamp,reset_synth)
+final: $(call stamp,reset_final)
 
 # Rebuild the revision-1 sources
-# The patch is undone on a copy, and every file must then match release 1.3's digest.
+# Revision 2's patch is undone on revision 2's files, and every file must then match
+# release 1.3's digest.
 REV1_DIR = build/rev1
 REV1_FILES = $(shell awk '{ print $$2 }' eco/revision1.sha256)
 REV1_RTL = $(patsubst %,$(abspath $(REV1_DIR))/%,$(filter rtl/%,$(REV1_FILES)))
 
-# Write the patch from release 1.3 to revision 2
+# Write the patch from revision 2 (release 1.7) to revision 3
 # Only this target needs the git history. It runs again after every change to the sources.
-REV1_COMMIT = 3155504
+# Revision 2's patch, from release 1.3 (commit 3155504), is frozen.
+REV2_COMMIT = dd4241e
+REV3_PATCHED = rtl model tb design.json $(FLOW_SDC) $(GRADE_SDC)
 
 .PHONY: eco-patch
 eco-patch:
-	{ echo "Generated by make eco-patch: git diff $(REV1_COMMIT) of rtl, model, tb and design.json,"; \
-	  echo "the change from revision 1 (release 1.3) to revision 2."; \
-	  echo; git diff --no-color --no-ext-diff $(REV1_COMMIT) -- rtl model tb design.json; } > eco/revision2.patch
-	@echo "eco-patch: $$(grep -c '^diff --git' eco/revision2.patch) files in eco/revision2.patch"
+	{ echo "Generated by make eco-patch: git diff $(REV2_COMMIT) of rtl, model, tb, design.json and the"; \
+	  echo "two functional SDC files, the change from revision 2 (release 1.7) to revision 3."; \
+	  echo; git diff --no-color --no-ext-diff $(REV2_COMMIT) -- $(REV3_PATCHED); } > eco/revision3.patch
+	@echo "eco-patch: $$(grep -c '^diff --git' eco/revision3.patch) files in eco/revision3.patch"
+
+# A folder that already holds exactly these files is kept, since the grade's stages may
+# be reading it beside another make.
+rev2_check = cd $(1) && sha256sum --quiet -c $(abspath $(REV2_SUMS)) && \
+  find $(REV3_PATCHED) -type f | LC_ALL=C sort | diff - <(awk '{ print $$2 }' $(abspath $(REV2_SUMS)) | LC_ALL=C sort)
+
+.PHONY: rev2-sources
+rev2-sources:
+	if [ -d $(REV2_DIR) ] && ($(call rev2_check,$(REV2_DIR))) > /dev/null 2>&1; then \
+	  echo "rev2-sources: $(REV2_DIR) already holds revision 2"; exit 0; fi; \
+	rm -rf $(REV2_DIR).new; \
+	mkdir -p $(REV2_DIR).new; \
+	tar -cf - $(REV3_PATCHED) | tar -xf - -C $(REV2_DIR).new; \
+	patch -s -R -E -p1 -d $(REV2_DIR).new < eco/revision3.patch; \
+	($(call rev2_check,$(REV2_DIR).new)); \
+	rm -rf $(REV2_DIR); \
+	mv $(REV2_DIR).new $(REV2_DIR); \
+	echo "rev2-sources: $(words $(REV2_FILES)) files of revision 2 in $(REV2_DIR), equal to $(REV2_SUMS)"
+
+$(REV2_SDC):
+	$(MAKE) --no-print-directory rev2-sources
+
+# Rebuild revision 2 against a digest list with one line changed, which the check must reject
+REV2_FAULT_OUT = build/checks/rev2_sources_fault
+
+.PHONY: rev2-sources-fault
+rev2-sources-fault:
+	rm -rf $(REV2_FAULT_OUT)
+	mkdir -p $(REV2_FAULT_OUT)
+	sed '/  rtl\/dmc_lane.sv$$/s/^./0/; /  rtl\/dmc_lane.sv$$/s/^0\(.\)/1\1/' $(REV2_SUMS) > $(REV2_FAULT_OUT)/revision2.sha256
+	! cmp -s $(REV2_SUMS) $(REV2_FAULT_OUT)/revision2.sha256
+	if $(MAKE) --no-print-directory rev2-sources REV2_SUMS=$(REV2_FAULT_OUT)/revision2.sha256 \
+	  REV2_DIR=$(REV2_FAULT_OUT)/rev2 > $(REV2_FAULT_OUT)/check.log 2>&1; then \
+	  echo "rev2-sources-fault: a changed digest passed"; exit 1; fi
+	grep -q 'rtl/dmc_lane.sv: FAILED' $(REV2_FAULT_OUT)/check.log
+	@echo "rev2-sources-fault: the changed digest of rtl/dmc_lane.sv was rejected"
 
 .PHONY: rev1-sources
-rev1-sources:
+rev1-sources: rev2-sources
 	rm -rf $(REV1_DIR)
 	mkdir -p $(REV1_DIR)
-	tar -cf - rtl model tb design.json | tar -xf - -C $(REV1_DIR)
+	tar -cf - -C $(REV2_DIR) rtl model tb design.json | tar -xf - -C $(REV1_DIR)
 	patch -s -R -E -p1 -d $(REV1_DIR) < eco/revision2.patch
 	cd $(REV1_DIR) && sha256sum --quiet -c $(abspath eco/revision1.sha256)
 	cd $(REV1_DIR) && find rtl model tb design.json -type f | LC_ALL=C sort | diff - <(awk '{ print $$2 }' $(abspath eco/revision1.sha256) | LC_ALL=C sort)
@@ -113,35 +185,35 @@ $(call stamp,synth):
 	$(ORFS) synth VERILOG_FILES="$(REV1_RTL)"
 	touch $@
 
-$(call stamp,floorplan): | $(call stamp,synth)
+$(call stamp,floorplan): | $(call stamp,synth) $(REV2_SDC)
 	$(call clear_stamps,floorplan)
 	$(ORFS) do-floorplan
 	touch $@
 
-$(call stamp,place): | $(call stamp,floorplan)
+$(call stamp,place): | $(call stamp,floorplan) $(REV2_SDC)
 	$(call clear_stamps,place)
 	$(ORFS) do-place
 	touch $@
 
 # Check the placed design
 # ORFS pipes each run through tee, so pipefail keeps the check's exit status.
-$(call stamp,check): | $(call stamp,place)
+$(call stamp,check): | $(call stamp,place) $(REV2_SDC)
 	$(call clear_stamps,check)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_6_check \
 	  CHECK_ODB=$(abspath $(BASE_RESULTS))/3_place.odb SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
 	touch $@
 
-$(call stamp,cts): | $(call stamp,check)
+$(call stamp,cts): | $(call stamp,check) $(REV2_SDC)
 	$(call clear_stamps,cts)
 	$(ORFS) do-cts
 	touch $@
 
-$(call stamp,grt): | $(call stamp,cts)
+$(call stamp,grt): | $(call stamp,cts) $(REV2_SDC)
 	$(call clear_stamps,grt)
 	$(ORFS) do-grt
 	touch $@
 
-$(call stamp,route): | $(call stamp,grt)
+$(call stamp,route): | $(call stamp,grt) $(REV2_SDC)
 	$(call clear_stamps,route)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(BASE_RESULTS)/5_route.odb $(BASE_RESULTS)/5_route_unrepaired.odb
@@ -150,13 +222,13 @@ $(call stamp,route): | $(call stamp,grt)
 # Repair the last hold misses on the routed layout
 # The stage starts again from the routed layout each time, and leaves it as it is when
 # nothing misses.
-$(call stamp,eco): | $(call stamp,route)
+$(call stamp,eco): | $(call stamp,route) $(REV2_SDC)
 	$(call clear_stamps,eco)
 	cp $(BASE_RESULTS)/5_route_unrepaired.odb $(BASE_RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
 	touch $@
 
-$(call stamp,final): | $(call stamp,eco)
+$(call stamp,final): | $(call stamp,eco) $(REV2_SDC)
 	$(call clear_stamps,final)
 	$(ORFS) do-finish do-gds
 	touch $@
@@ -164,12 +236,13 @@ $(call stamp,final): | $(call stamp,eco)
 # Synthesize revision 2, which the patch is proved against
 $(call stamp,revision_synth):
 	$(call clear_stamps,revision_synth)
+	$(MAKE) --no-print-directory rev2-sources
 	$(ORFS) FLOW_VARIANT=rev2 clean_synth
-	$(ORFS) FLOW_VARIANT=rev2 synth
+	$(ORFS) FLOW_VARIANT=rev2 synth VERILOG_FILES="$(REV2_RTL)"
 	touch $@
 
 # Wire revision 2 into the spares of the routed base
-$(call stamp,revision_eco): | $(call stamp,final) $(call stamp,revision_synth)
+$(call stamp,revision_eco): | $(call stamp,final) $(call stamp,revision_synth) $(REV2_SDC)
 	$(call clear_stamps,revision_eco)
 	cp $(BASE_RESULTS)/6_final.odb $(REVISION_RESULTS)/eco_base.odb
 	cp $(BASE_RESULTS)/6_final.sdc $(REVISION_RESULTS)/eco_base.sdc
@@ -178,7 +251,7 @@ $(call stamp,revision_eco): | $(call stamp,final) $(call stamp,revision_synth)
 	  ECO_PATCH=$(abspath eco/revision2.tcl) ECO_TOP_LAYER=$(ECO_TOP_LAYER) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
 	touch $@
 
-$(call stamp,revision_final): | $(call stamp,revision_eco)
+$(call stamp,revision_final): | $(call stamp,revision_eco) $(REV2_SDC)
 	$(call clear_stamps,revision_final)
 	rm -f $(REVISION_RESULTS)/6_*
 	$(ORFS) FLOW_VARIANT=rev2 do-finish do-gds
@@ -186,7 +259,7 @@ $(call stamp,revision_final): | $(call stamp,revision_eco)
 
 # Wire the capture hold fix into the spares of revision 2's routed layout
 # The revision-2 synthesis goes beside it, since the fix changes no logic.
-$(call stamp,capture_eco): | $(call stamp,revision_final)
+$(call stamp,capture_eco): | $(call stamp,revision_final) $(REV2_SDC)
 	$(call clear_stamps,capture_eco)
 	mkdir -p $(CAPTURE_RESULTS)
 	cp $(REVISION_RESULTS)/6_final.odb $(CAPTURE_RESULTS)/eco_base.odb
@@ -197,10 +270,33 @@ $(call stamp,capture_eco): | $(call stamp,revision_final)
 	  ECO_PATCH=$(abspath eco/capture.tcl) ECO_TOP_LAYER=$(CAPTURE_TOP_LAYER) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
 	touch $@
 
-$(call stamp,capture_final): | $(call stamp,capture_eco)
+$(call stamp,capture_final): | $(call stamp,capture_eco) $(REV2_SDC)
 	$(call clear_stamps,capture_final)
 	rm -f $(CAPTURE_RESULTS)/6_*
 	$(ORFS) FLOW_VARIANT=rev2_capture do-finish do-gds
+	touch $@
+
+# Synthesize revision 3, which its patch is proved against
+$(call stamp,reset_synth):
+	$(call clear_stamps,reset_synth)
+	$(ORFS_CURRENT) FLOW_VARIANT=rev3 clean_synth
+	$(ORFS_CURRENT) FLOW_VARIANT=rev3 synth
+	touch $@
+
+# Wire revision 3 into release 1.5's routed layout
+$(call stamp,reset_eco): | $(call stamp,capture_final) $(call stamp,reset_synth)
+	$(call clear_stamps,reset_eco)
+	cp $(CAPTURE_RESULTS)/6_final.odb $(RESET_RESULTS)/eco_base.odb
+	cp $(CAPTURE_RESULTS)/6_final.sdc $(RESET_RESULTS)/eco_base.sdc
+	cp $(CAPTURE_RESULTS)/6_final.sdc $(RESET_RESULTS)/5_route.sdc
+	$(ORFS_CURRENT) FLOW_VARIANT=rev3 run RUN_SCRIPT=$(abspath flow/eco_spares.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_PATCH=$(abspath eco/revision3.tcl) ECO_TOP_LAYER=$(RESET_TOP_LAYER) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
+	touch $@
+
+$(call stamp,reset_final): | $(call stamp,reset_eco)
+	$(call clear_stamps,reset_final)
+	rm -f $(RESET_RESULTS)/6_*
+	$(ORFS_CURRENT) FLOW_VARIANT=rev3 do-finish do-gds
 	touch $@
 
 # Hold the base to release 1.3
@@ -227,6 +323,7 @@ base-digest-fault: base final
 # List the nets that revision 2 routed again
 ECO_NETS_REPORT ?= runs/eco_nets.txt
 ECO_NETS_CAPTURE_REPORT ?= runs/eco_nets_capture.txt
+ECO_NETS_RESET_REPORT ?= runs/eco_nets_revision3.txt
 ECO_NETS_FAULT_OUT = build/checks/eco_nets_fault
 
 .PHONY: eco-nets eco-nets-fault
@@ -235,6 +332,8 @@ eco-nets: final
 	  $(FLOW_WORK)/reports/ihp-sg13g2/monreale_dmc/rev2/5_4_eco_nets.rpt $(ECO_NETS_REPORT)
 	python3 scripts/eco_nets.py $(REVISION_RESULTS)/6_final.def $(CAPTURE_RESULTS)/6_final.def \
 	  $(FLOW_WORK)/reports/ihp-sg13g2/monreale_dmc/rev2_capture/5_4_eco_nets.rpt $(ECO_NETS_CAPTURE_REPORT)
+	python3 scripts/eco_nets.py $(CAPTURE_RESULTS)/6_final.def $(RESET_RESULTS)/6_final.def \
+	  $(FLOW_WORK)/reports/ihp-sg13g2/monreale_dmc/rev3/5_4_eco_nets.rpt $(ECO_NETS_RESET_REPORT)
 
 # Cut the NETS section off a copy of the revised DEF, which the report must reject
 eco-nets-fault: final
@@ -252,7 +351,8 @@ eco-nets-fault: final
 ECO_SLACK_REPORT ?= runs/eco_slack.txt
 ECO_SLACK_OUT = build/eco_slack
 ECO_SLACK_STAGE_NETS = $(FLOW_WORK)/reports/ihp-sg13g2/monreale_dmc/rev2/5_4_eco_nets.rpt \
-  $(FLOW_WORK)/reports/ihp-sg13g2/monreale_dmc/rev2_capture/5_4_eco_nets.rpt
+  $(FLOW_WORK)/reports/ihp-sg13g2/monreale_dmc/rev2_capture/5_4_eco_nets.rpt \
+  $(FLOW_WORK)/reports/ihp-sg13g2/monreale_dmc/rev3/5_4_eco_nets.rpt
 ECO_SLACK_NETS = $(ECO_SLACK_OUT)/nets.rpt
 ECO_SLACK_RUNS = $(foreach layout,1.3 1.5,$(foreach mode,func shift,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(layout):$(mode):$(corner))))
 

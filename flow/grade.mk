@@ -77,17 +77,22 @@ grade-design:
 # Layout of the grade
 # The grade starts from revision 2's synthesis and runs the whole flow with its own
 # settings (flow/config_120.mk) in a flow variant of its own.
-GRADE_VARIANT ?= grade_$(GRADE)
+# Revision 3 then goes into its metal layers in a variant of its own, the hand-off layout.
+GRADE_LAYOUT_VARIANT = grade_$(GRADE)
+GRADE_VARIANT = grade_$(GRADE)_rev3
 GRADE_CONFIG = flow/config_$(GRADE).mk
+GRADE_LAYOUT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/monreale_dmc/$(GRADE_LAYOUT_VARIANT)
 GRADE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/monreale_dmc/$(GRADE_VARIANT)
-GRADE_STAMPS = $(GRADE_RESULTS)/stamps
-GRADE_STAGES = grade_synth grade_floorplan grade_place grade_check grade_cts grade_grt grade_route grade_eco grade_final
-GRADE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(GRADE_CONFIG)) \
-  WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(GRADE_VARIANT)
+GRADE_STAMPS = $(GRADE_LAYOUT_RESULTS)/stamps
+GRADE_STAGES = grade_synth grade_floorplan grade_place grade_check grade_cts grade_grt grade_route grade_eco grade_final \
+  grade_reset_eco grade_reset_final
+GRADE_ORFS_CURRENT = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(GRADE_CONFIG)) \
+  WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(NUM_CORES)
+GRADE_ORFS = $(GRADE_ORFS_CURRENT) FLOW_VARIANT=$(GRADE_LAYOUT_VARIANT) SDC_FILE=$(abspath $(REV2_DIR))/$(GRADE_SDC)
 
 # Hash the inputs of each stage
 # The grade's own settings and hooks restart it from the floorplan.
-grade_synth_hash := $(call stage_hash,$(revision_synth_hash),,$(GRADE_SDC))
+grade_synth_hash := $(call frozen_hash,$(revision_synth_hash),,,,$(GRADE_SDC))
 grade_floorplan_hash := $(call stage_hash,$(grade_synth_hash),Floorplan,flow/floorplan.tcl flow/pockets.tcl flow/scan_replace.tcl \
   flow/pdn.tcl flow/make_tracks.tcl flow/fastroute.tcl $(GRADE_CONFIG))
 grade_place_hash := $(call stage_hash,$(grade_floorplan_hash),Pins|Placement,flow/pins.tcl flow/scan_stitch.tcl flow/pre_resize.tcl \
@@ -99,76 +104,99 @@ grade_grt_hash := $(call stage_hash,$(grade_cts_hash),Routing)
 grade_route_hash := $(call stage_hash,$(grade_grt_hash))
 grade_eco_hash := $(call stage_hash,$(grade_route_hash),Closure,flow/eco_hold.tcl)
 grade_final_hash := $(call stage_hash,$(grade_eco_hash),Finishing)
+grade_reset_eco_hash := $(call stage_hash,$(grade_final_hash) $(reset_synth_hash),,flow/eco_spares.tcl eco/revision3_120.tcl,echo $(RESET_TOP_LAYER);)
+grade_reset_final_hash := $(call stage_hash,$(grade_reset_eco_hash),Finishing)
 
 grade_stamp = $(GRADE_STAMPS)/$(1).$($(1)_hash)
 clear_grade_stamps = mkdir -p $(GRADE_STAMPS) && rm -f $(foreach stage,$(call stages_from,$(1),$(GRADE_STAGES)),$(GRADE_STAMPS)/$(stage).*)
 
-.PHONY: grade-floorplan grade-place grade-cts grade-grt grade-route grade
+.PHONY: grade-floorplan grade-place grade-cts grade-grt grade-route grade-layout grade
 grade-floorplan: $(call grade_stamp,grade_floorplan)
 grade-place: $(call grade_stamp,grade_check)
 grade-cts: $(call grade_stamp,grade_cts)
 grade-grt: $(call grade_stamp,grade_grt)
 grade-route: $(call grade_stamp,grade_route)
-grade: $(call grade_stamp,grade_final)
+grade-layout: $(call grade_stamp,grade_final)
+grade: $(call grade_stamp,grade_reset_final)
 
 # Take revision 2's synthesis with the grade's constraints
-$(call grade_stamp,grade_synth): | $(call stamp,revision_synth)
+$(call grade_stamp,grade_synth): | $(call stamp,revision_synth) $(REV2_SDC)
 	$(call clear_grade_stamps,grade_synth)
-	rm -f $(GRADE_RESULTS)/[1-6]_*
-	cp $(REVISION_RESULTS)/1_2_yosys.v $(GRADE_RESULTS)/
-	cp $(GRADE_SDC) $(GRADE_RESULTS)/1_2_yosys.sdc
+	rm -f $(GRADE_LAYOUT_RESULTS)/[1-6]_*
+	cp $(REVISION_RESULTS)/1_2_yosys.v $(GRADE_LAYOUT_RESULTS)/
+	cp $(REV2_DIR)/$(GRADE_SDC) $(GRADE_LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(GRADE_ORFS) do-1_synth
 	touch $@
 
-$(call grade_stamp,grade_floorplan): | $(call grade_stamp,grade_synth)
+$(call grade_stamp,grade_floorplan): | $(call grade_stamp,grade_synth) $(REV2_SDC)
 	$(call clear_grade_stamps,grade_floorplan)
 	$(GRADE_ORFS) do-floorplan
 	touch $@
 
-$(call grade_stamp,grade_place): | $(call grade_stamp,grade_floorplan)
+$(call grade_stamp,grade_place): | $(call grade_stamp,grade_floorplan) $(REV2_SDC)
 	$(call clear_grade_stamps,grade_place)
 	$(GRADE_ORFS) do-place
 	touch $@
 
 # Check the placed grade, its floorplan, its capture registers and its spares
-$(call grade_stamp,grade_check): | $(call grade_stamp,grade_place)
+$(call grade_stamp,grade_check): | $(call grade_stamp,grade_place) $(REV2_SDC)
 	$(call clear_grade_stamps,grade_check)
 	$(GRADE_ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_6_check \
-	  CHECK_ODB=$(abspath $(GRADE_RESULTS))/3_place.odb SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(GRADE_RESULTS)/3_place.odb
+	  CHECK_ODB=$(abspath $(GRADE_LAYOUT_RESULTS))/3_place.odb SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(GRADE_LAYOUT_RESULTS)/3_place.odb
 	mkdir -p $(CAPTURE_DISTANCE_OUT)
-	CAPTURE_DISTANCE_DB=$(GRADE_RESULTS)/3_place.odb CAPTURE_DISTANCE_LABEL=$(GRADE)_placed \
+	CAPTURE_DISTANCE_DB=$(GRADE_LAYOUT_RESULTS)/3_place.odb CAPTURE_DISTANCE_LABEL=$(GRADE)_placed \
 	  $(CAPTURE_DISTANCE_LIMITS) CAPTURE_DISTANCE_OUT=$(CAPTURE_DISTANCE_OUT)/$(GRADE)_placed.tsv \
 	  openroad -no_init -no_splash -exit scripts/capture_distance.tcl
-	$(MAKE) --no-print-directory spare-report SPARE_ODB=$(GRADE_RESULTS)/3_place.odb \
+	$(MAKE) --no-print-directory spare-report SPARE_ODB=$(GRADE_LAYOUT_RESULTS)/3_place.odb \
 	  SPARE_REPORT=build/checks/spares_$(GRADE)_placed.txt
 	touch $@
 
-$(call grade_stamp,grade_cts): | $(call grade_stamp,grade_check)
+$(call grade_stamp,grade_cts): | $(call grade_stamp,grade_check) $(REV2_SDC)
 	$(call clear_grade_stamps,grade_cts)
 	$(GRADE_ORFS) do-cts
 	touch $@
 
-$(call grade_stamp,grade_grt): | $(call grade_stamp,grade_cts)
+$(call grade_stamp,grade_grt): | $(call grade_stamp,grade_cts) $(REV2_SDC)
 	$(call clear_grade_stamps,grade_grt)
 	$(GRADE_ORFS) do-grt
 	touch $@
 
-$(call grade_stamp,grade_route): | $(call grade_stamp,grade_grt)
+$(call grade_stamp,grade_route): | $(call grade_stamp,grade_grt) $(REV2_SDC)
 	$(call clear_grade_stamps,grade_route)
 	$(GRADE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(GRADE_RESULTS)/5_route.odb $(GRADE_RESULTS)/5_route_unrepaired.odb
+	cp $(GRADE_LAYOUT_RESULTS)/5_route.odb $(GRADE_LAYOUT_RESULTS)/5_route_unrepaired.odb
 	touch $@
 
-$(call grade_stamp,grade_eco): | $(call grade_stamp,grade_route)
+$(call grade_stamp,grade_eco): | $(call grade_stamp,grade_route) $(REV2_SDC)
 	$(call clear_grade_stamps,grade_eco)
-	cp $(GRADE_RESULTS)/5_route_unrepaired.odb $(GRADE_RESULTS)/5_route.odb
+	cp $(GRADE_LAYOUT_RESULTS)/5_route_unrepaired.odb $(GRADE_LAYOUT_RESULTS)/5_route.odb
 	$(GRADE_ORFS) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
 	touch $@
 
-$(call grade_stamp,grade_final): | $(call grade_stamp,grade_eco)
+$(call grade_stamp,grade_final): | $(call grade_stamp,grade_eco) $(REV2_SDC)
 	$(call clear_grade_stamps,grade_final)
 	$(GRADE_ORFS) do-finish do-gds
+	touch $@
+
+# Wire revision 3 into the grade's routed layout
+# The revision-3 synthesis goes beside it, as the netlist that the layout is proved against.
+$(call grade_stamp,grade_reset_eco): | $(call grade_stamp,grade_final) $(call stamp,reset_synth)
+	$(call clear_grade_stamps,grade_reset_eco)
+	mkdir -p $(GRADE_RESULTS)
+	rm -f $(GRADE_RESULTS)/[1-6]_*
+	cp $(GRADE_LAYOUT_RESULTS)/6_final.odb $(GRADE_RESULTS)/eco_base.odb
+	cp $(GRADE_LAYOUT_RESULTS)/6_final.sdc $(GRADE_RESULTS)/eco_base.sdc
+	cp $(GRADE_LAYOUT_RESULTS)/6_final.sdc $(GRADE_RESULTS)/5_route.sdc
+	cp $(RESET_RESULTS)/1_2_yosys.v $(GRADE_RESULTS)/1_2_yosys.v
+	$(GRADE_ORFS_CURRENT) FLOW_VARIANT=$(GRADE_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_spares.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_PATCH=$(abspath eco/revision3_120.tcl) ECO_TOP_LAYER=$(RESET_TOP_LAYER) SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c'
+	touch $@
+
+$(call grade_stamp,grade_reset_final): | $(call grade_stamp,grade_reset_eco)
+	$(call clear_grade_stamps,grade_reset_final)
+	rm -f $(GRADE_RESULTS)/6_*
+	$(GRADE_ORFS_CURRENT) FLOW_VARIANT=$(GRADE_VARIANT) do-finish do-gds
 	touch $@
 
 # Distances of the SRAM capture registers from their pins, release 1.5 against the grade
@@ -275,6 +303,7 @@ signoff-grade: grade grade-design final
 	  PATH_CLASSES_SPEF=$(GRADE_SIGNOFF_OUT)/parasitics PATH_CLASSES_SIGNOFF=$(GRADE_SIGNOFF_OUT)/report.json \
 	  PATH_CLASSES_FUNC_SDC=$(GRADE_SDC) CHECKS_OUT=build/grade_$(GRADE)/checks || status=1; \
 	$(MAKE) --no-print-directory capture-distance capture-distance-fault grade-sources-check grade-sources-fault || status=1; \
+	$(MAKE) --no-print-directory grade-reset-release grade-mask-diff || status=1; \
 	wait $$density || status=1; \
 	tail -n 3 build/signoff_grade_density.log; \
 	exit $$status

@@ -18,8 +18,8 @@ handoff-sdc: export VIEWS_CAPTURE_SDC := $(VIEWS_CAPTURE_SDC)
 .PHONY: views views-build
 
 views: final fill
-	$(MAKE) --no-print-directory views-build VIEWS_GDS=$(FILL_OUT)/rev2_capture/monreale_dmc_filled.gds \
-	  VIEWS_FILL_BOXES=$(FILL_OUT)/rev2_capture/fill_boxes.txt
+	$(MAKE) --no-print-directory views-build VIEWS_GDS=$(FILL_OUT)/rev3/monreale_dmc_filled.gds \
+	  VIEWS_FILL_BOXES=$(FILL_OUT)/rev3/fill_boxes.txt
 
 # Build the views from VIEWS_ODB, without the flow's stamps
 # The timing models read the functional constraints without set_driving_cell.

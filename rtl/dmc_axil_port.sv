@@ -5,6 +5,7 @@ module dmc_axil_port #(
 ) (
   input  logic                     s_axil_aclk,
   input  logic                     reg_rst_n,
+  input  logic                     reg_rst_pin_n,
   input  logic                     clk,
   input  logic                     core_rst_n,
   input  logic                     scan_en,
@@ -87,6 +88,7 @@ module dmc_axil_port #(
   ) u_slave (
     .s_axil_aclk     (s_axil_aclk),
     .reg_rst_n       (reg_rst_n),
+    .reg_rst_pin_n   (reg_rst_pin_n),
     .s_axil_awaddr   (s_axil_awaddr[15:2]),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),

@@ -5,6 +5,7 @@ module dmc_axil_slave #(
 ) (
   input  logic                     s_axil_aclk,
   input  logic                     reg_rst_n,
+  input  logic                     reg_rst_pin_n,
 
   // AXI4-Lite slave
   input  logic [15:2]              s_axil_awaddr,
@@ -114,8 +115,6 @@ module dmc_axil_slave #(
       write_table   <= 1'b0;
       read_table    <= 1'b0;
       clear_wait    <= 1'b0;
-      bvalid        <= 1'b0;
-      rvalid        <= 1'b0;
     end else begin
       // Take a complete write ahead of a read
       if (idle && s_axil_awvalid && s_axil_wvalid) begin
@@ -143,8 +142,6 @@ module dmc_axil_slave #(
           write_table <= 1'b1;
         end else if (status_hit) begin
           clear_wait <= 1'b1;
-        end else begin
-          bvalid <= 1'b1;
         end
       end
 
@@ -152,36 +149,60 @@ module dmc_axil_slave #(
         read_execute <= 1'b0;
         if (table_access) begin
           read_table <= 1'b1;
-        end else begin
-          rvalid <= 1'b1;
         end
       end
 
       // Wait for the core
       if (write_table && table_done) begin
         write_table <= 1'b0;
-        bvalid      <= 1'b1;
       end
 
       if (read_table && table_done) begin
         read_table <= 1'b0;
-        rvalid     <= 1'b1;
       end
 
       if (clear_wait && clear_done) begin
         clear_wait <= 1'b0;
-        bvalid     <= 1'b1;
       end
 
       // Finish the response
       if (bvalid && s_axil_bready) begin
+        idle <= 1'b1;
+      end
+
+      if (rvalid && s_axil_rready) begin
+        idle <= 1'b1;
+      end
+    end
+  end
+
+  // Raise and drop the responses
+  // The pin clears both at once, since AXI asks for BVALID and RVALID low during a
+  // reset. At the first edges after its release reg_rst_n still holds them, so the
+  // release needs no timing against s_axil_aclk.
+  always_ff @(posedge s_axil_aclk or negedge reg_rst_pin_n) begin
+    if (!reg_rst_pin_n) begin
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
+    end else if (!reg_rst_n) begin
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
+    end else begin
+      if ((write_execute && !table_write && !status_hit) || (write_table && table_done)
+          || (clear_wait && clear_done)) begin
+        bvalid <= 1'b1;
+      end
+
+      if ((read_execute && !table_access) || (read_table && table_done)) begin
+        rvalid <= 1'b1;
+      end
+
+      if (bvalid && s_axil_bready) begin
         bvalid <= 1'b0;
-        idle   <= 1'b1;
       end
 
       if (rvalid && s_axil_rready) begin
         rvalid <= 1'b0;
-        idle   <= 1'b1;
       end
     end
   end

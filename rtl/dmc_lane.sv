@@ -8,6 +8,10 @@ module dmc_lane #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  // Only lane 0 drives the output controls, which the pin clears
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                     rst_pin_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                     scan_en,
 
   input  logic                     in_valid,
@@ -64,24 +68,44 @@ module dmc_lane #(
   // copy and ties its own outputs low.
   if (LANE == 0) begin : g_controls
     logic        valid_out;
-    logic [12:1] user;
-    logic [12:1] last;
+    logic        user_out;
+    logic        last_out;
+    logic [11:1] user;
+    logic [11:1] last;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid_out <= 1'b0;
         user <= '0;
         last <= '0;
       end else begin
+        user <= {user[10:1], in_valid && in_user};
+        last <= {last[10:1], in_valid && in_last};
+      end
+    end
+
+    // Clear the output controls from the pin
+    // AXI4-Stream asks for TVALID low during a reset, so the pin clears them at once.
+    // At the first edges after its release rst_n still holds them, so the release
+    // needs no timing against clk.
+    always_ff @(posedge clk or negedge rst_pin_n) begin
+      if (!rst_pin_n) begin
+        valid_out <= 1'b0;
+        user_out <= 1'b0;
+        last_out <= 1'b0;
+      end else if (!rst_n) begin
+        valid_out <= 1'b0;
+        user_out <= 1'b0;
+        last_out <= 1'b0;
+      end else begin
         valid_out <= valid[11];
-        user <= {user[11:1], in_valid && in_user};
-        last <= {last[11:1], in_valid && in_last};
+        user_out <= user[11];
+        last_out <= last[11];
       end
     end
 
     assign out_valid = valid_out;
-    assign out_user = user[12];
-    assign out_last = last[12];
+    assign out_user = user_out;
+    assign out_last = last_out;
   end else begin : g_no_controls
     assign out_valid = 1'b0;
     assign out_user = 1'b0;

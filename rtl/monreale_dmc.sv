@@ -154,6 +154,7 @@ module monreale_dmc #(
   ) u_lane0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .rst_pin_n   (rst_n),
     .scan_en     (scan_en),
     .in_valid    (s_axis_tvalid),
     .in_user     (s_axis_tuser),
@@ -184,6 +185,7 @@ module monreale_dmc #(
   ) u_lane1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .rst_pin_n   (rst_n),
     .scan_en     (scan_en),
     .in_valid    (s_axis_tvalid),
     .in_user     (s_axis_tuser),
@@ -282,6 +284,7 @@ module monreale_dmc #(
   ) u_axil (
     .s_axil_aclk      (s_axil_aclk),
     .reg_rst_n        (reg_rst_n),
+    .reg_rst_pin_n    (s_axil_aresetn),
     .clk              (clk),
     .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),

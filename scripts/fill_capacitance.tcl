@@ -3,10 +3,10 @@
 set ::report_name fill-capacitance
 source [file join [file dirname [info script]] report_common.tcl]
 
-set database [setting FILL_CAP_DB build/orfs/results/ihp-sg13g2/monreale_dmc/rev2_capture/6_final.odb]
+set database [setting FILL_CAP_DB build/orfs/results/ihp-sg13g2/monreale_dmc/rev3/6_final.odb]
 set control [setting FILL_CAP_CONTROL ""]
 set filled [setting FILL_CAP_FILL ""]
-set report [setting FILL_CAP_REPORT build/fill/rev2_capture/timing/reports/fill_capacitance.txt]
+set report [setting FILL_CAP_REPORT build/fill/rev3/timing/reports/fill_capacitance.txt]
 set label [setting FILL_CAP_LABEL "release 1.5"]
 set target [setting FILL_CAP_TARGET fill-capacitance]
 

@@ -1,6 +1,6 @@
 # Picture of a filled region
 
-FILL_PICTURE_GDS ?= $(FILL_OUT)/rev2_capture/monreale_dmc_filled.gds
+FILL_PICTURE_GDS ?= $(FILL_OUT)/rev3/monreale_dmc_filled.gds
 FILL_PICTURE ?= runs/fill_region.png
 FILL_PICTURE_BOX ?= 380 380 440 420
 

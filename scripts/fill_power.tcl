@@ -4,11 +4,11 @@ set ::report_name fill-power
 source [file join [file dirname [info script]] report_common.tcl]
 
 set step [setting FILL_POWER_STEP session]
-set out [setting FILL_POWER_OUT build/fill/rev2_capture/timing/power]
+set out [setting FILL_POWER_OUT build/fill/rev3/timing/power]
 set groups {total sequential combinational clock macro pad}
 
 if {$step eq "table"} {
-    set report [setting FILL_POWER_REPORT build/fill/rev2_capture/timing/reports/fill_power.txt]
+    set report [setting FILL_POWER_REPORT build/fill/rev3/timing/reports/fill_power.txt]
     set signoff [setting FILL_POWER_SIGNOFF build/signoff/monreale_dmc/report.json]
     set label [setting FILL_POWER_LABEL "release 1.5"]
     set target [setting FILL_POWER_TARGET fill-power]
@@ -141,7 +141,7 @@ if {$step eq "table"} {
 }
 
 set parasitics [setting FILL_POWER_PARASITICS control]
-set database [setting FILL_POWER_DB build/orfs/results/ihp-sg13g2/monreale_dmc/rev2_capture/6_final.odb]
+set database [setting FILL_POWER_DB build/orfs/results/ihp-sg13g2/monreale_dmc/rev3/6_final.odb]
 set spef [setting FILL_POWER_SPEF ""]
 set activity [setting FILL_POWER_ACTIVITY build/signoff/monreale_dmc/activity/activity.tcl]
 set ports [setting FILL_POWER_PORTS build/signoff/monreale_dmc/power/ports.sdc]

@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/orfs
 
 # Name the layout, its fill and its sign-off
-FILL_VARIANT ?= rev2_capture
+FILL_VARIANT ?= rev3
 FILL_SIGNOFF ?= build/signoff/monreale_dmc
 FILL_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/monreale_dmc/$(FILL_VARIANT)/6_final.odb
 FILL_BOXES ?= build/fill/$(FILL_VARIANT)/fill_boxes.txt
@@ -258,7 +258,7 @@ fill-reports:
 	echo "fill-reports: PASS, reports in $(FILL_REPORTS)"
 
 # The same for the 120 MHz grade
-grade_fill = FILL_VARIANT=grade_120 FILL_SIGNOFF=build/signoff/monreale_dmc_120 \
+grade_fill = FILL_VARIANT=grade_120_rev3 FILL_SIGNOFF=build/signoff/monreale_dmc_120 \
   FILL_FUNC_SDC=constraints/grade_120/func.sdc FILL_LABEL="the 120 MHz grade" FILL_PREFIX=grade- \
   FILL_CLOCK_POWER_LIMIT=$(or $(GRADE_CLOCK_POWER_LIMIT),7.1)
 

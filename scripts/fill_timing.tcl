@@ -4,12 +4,12 @@ set ::report_name fill-timing
 source [file join [file dirname [info script]] report_common.tcl]
 
 set step [setting FILL_TIMING_STEP session]
-set out [setting FILL_TIMING_OUT build/fill/rev2_capture/timing/sessions]
+set out [setting FILL_TIMING_OUT build/fill/rev3/timing/sessions]
 set modes {func shift capture}
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 
 if {$step eq "table"} {
-    set report [setting FILL_TIMING_REPORT build/fill/rev2_capture/timing/reports/fill_timing.txt]
+    set report [setting FILL_TIMING_REPORT build/fill/rev3/timing/reports/fill_timing.txt]
     set signoff [setting FILL_TIMING_SIGNOFF build/signoff/monreale_dmc/report.json]
     set tolerance [setting FILL_TIMING_TOLERANCE 0.002]
     set label [setting FILL_TIMING_LABEL "release 1.5"]
@@ -188,7 +188,7 @@ if {$step eq "table"} {
 set mode [setting FILL_TIMING_MODE func]
 set corner [setting FILL_TIMING_CORNER slow_1p08V_125C]
 set parasitics [setting FILL_TIMING_PARASITICS control]
-set database [setting FILL_TIMING_DB build/orfs/results/ihp-sg13g2/monreale_dmc/rev2_capture/6_final.odb]
+set database [setting FILL_TIMING_DB build/orfs/results/ihp-sg13g2/monreale_dmc/rev3/6_final.odb]
 set spef_dir [setting FILL_TIMING_SPEF ""]
 set pdk [setting PDK_ROOT /opt/pdk]
 set flow [setting FLOW_HOME /opt/orfs/flow]

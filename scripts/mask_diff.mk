@@ -2,10 +2,15 @@
 
 MASK_VARIANTS = $(FLOW_WORK)/results/ihp-sg13g2/monreale_dmc
 MASK_BASE_GDS ?= $(MASK_VARIANTS)/base/6_final.gds
-MASK_REVISED_GDS ?= $(MASK_VARIANTS)/rev2_capture/6_final.gds
+MASK_REVISED_GDS ?= $(MASK_VARIANTS)/rev3/6_final.gds
 MASK_REPORT ?= runs/mask_diff.txt
 MASK_REVISION_GDS ?= $(MASK_VARIANTS)/rev2/6_final.gds
+MASK_CAPTURE_GDS ?= $(MASK_VARIANTS)/rev2_capture/6_final.gds
 MASK_CAPTURE_REPORT ?= runs/mask_diff_capture.txt
+MASK_RESET_REPORT ?= runs/mask_diff_revision3.txt
+MASK_GRADE_GDS ?= $(MASK_VARIANTS)/grade_120/6_final.gds
+MASK_GRADE_RESET_GDS ?= $(MASK_VARIANTS)/grade_120_rev3/6_final.gds
+MASK_GRADE_RESET_REPORT ?= runs/grade_120/mask_diff_revision3.txt
 MASK_TOP ?= monreale_dmc
 MASK_FAULT_OUT ?= build/mask_diff/fault
 
@@ -14,11 +19,17 @@ MASK_DIFF_RUN = $(MASK_PYTHON) scripts/mask_diff.py
 
 .PHONY: mask-diff mask-diff-fault
 
-# Compare release 1.5 with the base, and with release 1.4 for the capture fix alone,
-# layer by layer, and fail on any front-end change
+# Compare the 106 MHz layout with the base, release 1.5 with release 1.4 for the capture
+# fix alone and revision 3 with release 1.5, layer by layer, and fail on any front-end change
 mask-diff:
 	$(MASK_DIFF_RUN) $(MASK_BASE_GDS) $(MASK_REVISED_GDS) $(MASK_TOP) $(MASK_REPORT)
-	$(MASK_DIFF_RUN) $(MASK_REVISION_GDS) $(MASK_REVISED_GDS) $(MASK_TOP) $(MASK_CAPTURE_REPORT)
+	$(MASK_DIFF_RUN) $(MASK_REVISION_GDS) $(MASK_CAPTURE_GDS) $(MASK_TOP) $(MASK_CAPTURE_REPORT)
+	$(MASK_DIFF_RUN) $(MASK_CAPTURE_GDS) $(MASK_REVISED_GDS) $(MASK_TOP) $(MASK_RESET_REPORT)
+
+# Compare the grade with revision 3 and the grade without
+.PHONY: grade-mask-diff
+grade-mask-diff:
+	$(MASK_DIFF_RUN) $(MASK_GRADE_GDS) $(MASK_GRADE_RESET_GDS) $(MASK_TOP) $(MASK_GRADE_RESET_REPORT)
 
 # Run the comparison on bad inputs, each of which it must reject
 # The first is a copy of the revised GDS with one box of Activ added.

@@ -38,8 +38,8 @@ scan-shift-fault:
 
 SCAN_CAPTURE_DB ?= $(FLOW_RESULTS)/6_final.odb
 SCAN_CAPTURE_CHAINS ?= views/monreale_dmc_scan_chains.txt
-SCAN_CAPTURE_REFERENCE ?= $(REVISION_RESULTS)/1_2_yosys.v
-SCAN_CAPTURE_ECO ?= eco/revision2.tcl
+SCAN_CAPTURE_REFERENCE ?= $(RESET_RESULTS)/1_2_yosys.v
+SCAN_CAPTURE_ECO ?= eco/revision2.tcl eco/revision3.tcl
 SCAN_CAPTURE_OUT ?= build/scan/capture
 SCAN_CAPTURE_REPORT ?= runs/scan_capture.txt
 SCAN_CAPTURE_FAULT_OUT = $(SCAN_CAPTURE_OUT)_fault

@@ -190,7 +190,7 @@ if [ -n "$report" ]; then
         echo "inputs. \"Set by SRAM history\" counts the flip-flops whose expected value changes when the"
         echo "reference leaves that replay out."
         echo
-        grep -E '^scan-capture: (spare|.* matched to|[0-9]+ chain flip-flops map)' "$out_dir/prepare.log" | \
+        grep -E '^scan-capture: (spare|.* matched to|.* in the reference$|[0-9]+ chain flip-flops map)' "$out_dir/prepare.log" | \
             sed 's/^scan-capture: //'
         grep -E '^scan-capture: pattern [0-9]+: (rst_n 0|.*aresetn 0)' "$out_dir/prepare.log" | \
             sed 's/^scan-capture: //'

@@ -84,16 +84,6 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# Reset crossings
-# In func each pin reaches only its synchronizer. Shift holds both resets
-# inactive, and capture, which only revision 2 times, takes them through the
-# test_mode bypass as tester inputs.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "s_axil_aresetn"]
-modes = ["func"]
-reason = "asynchronous reset pins, each retimed on both edges by the two flip-flops of dmc_reset_sync on its own clock"
-
 # Unused pixel bits
 [[allow]]
 what = "unread_input"

@@ -1,8 +1,7 @@
-# Monreale-DMC sign-off, layout of revision 2 at 106 MHz
+# Monreale-DMC sign-off, layout of revision 3 at 106 MHz
 
-# Release 1.5 is the routed base of release 1.3 with revision 2's patch and the capture
-# hold fix on the spares, proved against the synthesized revision-2 RTL, which the
-# capture stage copies beside its layout.
+# The layout is the routed base of release 1.3 with revision 2's patch, the capture hold
+# fix and revision 3's patch on the spares, proved against the synthesized revision-3 RTL.
 [files]
 synth = "build/orfs/results/ihp-sg13g2/monreale_dmc/$variant/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/monreale_dmc/$variant/6_final.odb"
@@ -13,6 +12,23 @@ gds = "$gds"
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 vars = { CAPTURE_SCAN_ENABLE_FREE = "0" }
+
+# Reset crossings in function
+# Each pin clears the valid flip-flops of its port at once and reaches its
+# synchronizer, which retimes it for every other flip-flop.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+to = ["u_lane0/out_valid$*", "u_lane0/g_controls.user[12]$*", "u_lane0/g_controls.last[12]$*",
+      "u_axil/u_slave.s_axil_bvalid$*", "u_axil/u_slave.s_axil_rvalid$*"]
+modes = ["func"]
+reason = "each pin clears TVALID, TUSER and TLAST (rst_n) or BVALID and RVALID (s_axil_aresetn) at once, as AXI4-Stream and AXI ask during reset; the flip-flops keep the synchronized reset, which holds them at the first two edges after the pin rises, so the clear's release cannot meet an edge with D different from Q"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each retimed on both edges by the two flip-flops of dmc_reset_sync on its own clock"
 
 # In capture the tester drives both resets as synchronous test inputs
 [[crossing]]
@@ -25,7 +41,7 @@ reason = "in capture the test_mode bypass takes each reset pin to the synchronou
 start = "build/orfs/results/ihp-sg13g2/monreale_dmc/base/6_final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "revision 2 and the capture hold fix are metal-only changes on release 1.3's base layers; Metal5 changes where u_sequencer/beat_count[2], which revision 2 reads, is routed again"
+reason = "revision 2, the capture hold fix and revision 3 are metal-only changes on release 1.3's base layers; Metal5 changes where u_sequencer/beat_count[2], which revision 2 reads, is routed again"
 
 # Committed hand-off views, built again by make views
 [[rebuilt]]

@@ -1,7 +1,8 @@
-# Monreale-DMC sign-off, layout of revision 2 at 120 MHz
+# Monreale-DMC sign-off, layout of revision 3 at 120 MHz
 
-# The grade is laid out afresh from revision 2's synthesis, which its flow copies
-# beside its layout.
+# The grade is laid out afresh from revision 2's synthesis, with revision 3's patch on
+# its spares, and is proved against the synthesized revision-3 RTL, which the revision-3
+# stage copies beside its layout.
 [files]
 synth = "build/orfs/results/ihp-sg13g2/monreale_dmc/$variant/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/monreale_dmc/$variant/6_final.odb"
@@ -12,6 +13,23 @@ gds = "$gds"
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 vars = { CAPTURE_SCAN_ENABLE_FREE = "0" }
+
+# Reset crossings in function
+# Each pin clears the valid flip-flops of its port at once and reaches its
+# synchronizer, which retimes it for every other flip-flop.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+to = ["u_lane0/out_valid$*", "u_lane0/g_controls.user[12]$*", "u_lane0/g_controls.last[12]$*",
+      "u_axil/u_slave.s_axil_bvalid$*", "u_axil/u_slave.s_axil_rvalid$*"]
+modes = ["func"]
+reason = "each pin clears TVALID, TUSER and TLAST (rst_n) or BVALID and RVALID (s_axil_aresetn) at once, as AXI4-Stream and AXI ask during reset; the flip-flops keep the synchronized reset, which holds them at the first two edges after the pin rises, so the clear's release cannot meet an edge with D different from Q"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each retimed on both edges by the two flip-flops of dmc_reset_sync on its own clock"
 
 # In capture the tester drives both resets as synchronous test inputs
 [[crossing]]

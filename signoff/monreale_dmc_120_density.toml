@@ -1,4 +1,4 @@
-# Monreale-DMC density sign-off, revision 2 at 120 MHz with its fill
+# Monreale-DMC density sign-off, revision 3 at 120 MHz with its fill
 
 include = ["signoff/monreale_dmc_120.limits.toml", "signoff/monreale_dmc.limits.toml",
            "signoff/monreale_dmc_120.common.toml",
@@ -7,7 +7,7 @@ name = "monreale_dmc_120_density"
 design = "build/grade_120/design.json"
 
 [vars]
-variant = "grade_120"
+variant = "grade_120_rev3"
 gds = "build/fill/$variant/monreale_dmc_filled.gds"
 
 # The kit's density rules on the filled GDS

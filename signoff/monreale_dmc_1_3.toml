@@ -13,3 +13,13 @@ variant = "base"
 synth = "build/orfs/results/ihp-sg13g2/monreale_dmc/$variant/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/monreale_dmc/$variant/6_final.odb"
 gds = "build/orfs/results/ihp-sg13g2/monreale_dmc/$variant/6_final.gds"
+
+# Reset crossings
+# In func each pin reaches only its synchronizer. Shift holds both resets
+# inactive, and capture, which release 1.3 does not time, takes them through the
+# test_mode bypass as tester inputs.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each retimed on both edges by the two flip-flops of dmc_reset_sync on its own clock"

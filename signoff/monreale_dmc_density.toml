@@ -1,4 +1,4 @@
-# Monreale-DMC density sign-off, revision 2 at 106 MHz with its fill
+# Monreale-DMC density sign-off, revision 3 at 106 MHz with its fill
 
 include = ["signoff/monreale_dmc.limits.toml", "signoff/monreale_dmc.common.toml",
            "signoff/monreale_dmc.layout.toml"]
@@ -6,7 +6,7 @@ name = "monreale_dmc_density"
 design = "design.json"
 
 [vars]
-variant = "rev2_capture"
+variant = "rev3"
 gds = "build/fill/$variant/monreale_dmc_filled.gds"
 
 # The kit's density rules on the filled GDS

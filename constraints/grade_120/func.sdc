@@ -69,10 +69,13 @@ set_output_delay {*}$register_outside -max 9.4 $register_outputs
 set_output_delay {*}$register_outside -min 0.0 $register_outputs
 
 # Resets
-# Both resets are asynchronous and reach only the first stage of their own
-# synchronizer. Bound the route from the pin to 4 ns, under half a core
-# cycle, and drop the hold check, which a synchronizer does not need. The
-# input delays count from the clock edge itself, since no budget applies.
+# Both resets are asynchronous. Each reaches the first stage of its own
+# synchronizer and clears the valid flip-flops of its port at once. Bound
+# the route from the pin to 4 ns, under half a core cycle, and drop the hold
+# and removal checks. A synchronizer does not need them, and the valid
+# flip-flops load 0 at the first two edges after the pin rises, while the
+# synchronized reset still holds them. The input delays count from the clock
+# edge itself, since no budget applies.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock s_axil_aclk 0.0 [get_ports s_axil_aresetn]
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_n s_axil_aresetn}]

@@ -202,9 +202,19 @@ def netlist_outputs(path, wanted):
 def read_eco_flops(paths, reference_names):
     renames = {}
     spare = re.compile(r'^spare (\S+) "([^"]+)"')
+    cleared = re.compile(r'^pin_clear \{([^}]+)\} (\S+) ')
     for path in paths:
         with open(path) as handle:
             for line in handle:
+                # Take the name that revision 3's synthesis gives a register cleared from a pin
+                match = cleared.match(line)
+                if match:
+                    found = [name for name in reference_names if name.startswith(match.group(2) + "$")]
+                    if len(found) != 1:
+                        raise Failure("%s: %s is %s, which matches %d reference flip-flops" % (
+                            path, match.group(1), match.group(2), len(found)))
+                    renames[match.group(1)] = found[0]
+                    continue
                 match = spare.match(line)
                 if not match or "dfrbp" not in match.group(1):
                     continue
@@ -240,7 +250,7 @@ def prepare(arguments):
         raise Failure("%s repeats a flip-flop name" % arguments.reference)
     renames = read_eco_flops(arguments.eco, flops)
     for spare, name in renames.items():
-        print("scan-capture: spare %s holds %s" % (spare, name))
+        print("scan-capture: %s is %s in the reference" % (spare, name))
     mapping = [[index.get(renames.get(name, name), -1) for name in table["members"]] for table in chains]
 
     # Match the flip-flops that synthesis numbered by the net on their output
