@@ -198,9 +198,10 @@ edge after release. In function the chip must keep each reset pin within
 4 ns of routing delay from its source to the pin's synchronizer, which the
 block's constraints bound. Each pin also clears the valid outputs of its port
 directly (``s_axil_bvalid`` and ``s_axil_rvalid``, or ``m_axis_tvalid``,
-``m_axis_tuser`` and ``m_axis_tlast``), so these fall a few nanoseconds after
-the pin, by the reset-to-output arcs of the timing models, and stay low until
-the logic works again. In test mode the synchronizers are bypassed, and the
+``m_axis_tuser`` and ``m_axis_tlast``), so these fall soon after the pin and
+stay low until the logic works again. That fall is asynchronous to both
+clocks. The timer leaves paths through a clear untimed, so the timing models
+hold no arc from a reset pin to these outputs. In test mode the synchronizers are bypassed, and the
 tester drives both pins as data inputs (Scan).
 
 Video timing

@@ -38,6 +38,12 @@ from = ["rst_n", "s_axil_aresetn"]
 modes = ["capture"]
 reason = "in capture the test_mode bypass takes each reset pin to the synchronous reset of its logic (s_axil_aresetn also to the table engine and STATUS in the clk domain); the tester changes it in the input window like any data input, and capture.sdc times it from the port with the tester budget"
 
+[frozen]
+start = "build/orfs/results/ihp-sg13g2/monreale_dmc/grade_120/6_final.odb"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "revision 3 is a metal-only change on the grade's routed layout, routed on Metal1 to Metal3"
+
 # Committed hand-off views of the grade, built again by make grade-views
 [[rebuilt]]
 committed = "views/grade_120/monreale_dmc.lef"

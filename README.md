@@ -11,31 +11,23 @@ at 106 MHz with six SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.7, both layouts of revision 2 filled to the kit's
-density rules and signed off on the filled GDS; the 120 MHz grade's clock
-network misses its 7.1 mW limit on the fill's upper bound.** Release 1.7
-adds Activ and Metal1 to TopMetal1 fill to release 1.5's layout (106 MHz)
-and to the 120 MHz grade's, in the GDS alone (`make fill`, `make
-grade-fill`). The databases, netlists, pins and abstracts are those of
-releases 1.5 and 1.6. signoff/monreale_dmc.toml and
-signoff/monreale_dmc_120.toml sign off the filled GDS, and
-signoff/monreale_dmc_density.toml and signoff/monreale_dmc_120_density.toml
-run the kit's density deck on it, where only TM2.c stays open, in
-signoff/pending, because TopMetal2 is the chip's layer. OpenROAD's extractor
-does not see fill, so the project extracts each layout again with the fill
-grounded, an upper bound on every net's capacitance, and reports timing and
-power at both bounds (Fill in release 1.7, below; runs/14-release-1.7.rst).
-Every target holds on the upper bound except the grade's clock network.
-Release 1.7 is commit dd4241e, at which `signoff run --release` ended
-`SIGNOFF PASS` as a release for signoff/monreale_dmc.toml (32 checks) and
-signoff/monreale_dmc_120.toml (31 checks) in a clean checkout (run 60); the
-commits after it add records only. In the same checkout the grade's full
-sign-off ended `SIGNOFF PASS`, and both density sign-offs `SIGNOFF OPEN`
-with TM2.c alone open (run 59). `make signoff` signs off filled release
-1.5, its density and release 1.3 from a clean checkout, and `make
-signoff-grade` the filled grade and its density. In run 59 `make
-signoff-grade` ran to its end with only the listed misses failing, while
-release 1.5's runs had to be taken out of `make signoff` (runs/14-release-1.7.rst).
+**Status: release 1.8, revision 3 in the metal layers of both layouts,
+filled and signed off on the filled GDS; the 120 MHz grade's clock network
+still misses its 7.1 mW limit on the fill's upper bound.** Revision 3
+clears `s_axil_bvalid`, `s_axil_rvalid` and the output stream's
+`m_axis_tvalid`, `m_axis_tuser` and `m_axis_tlast` straight from their reset
+pins, as the AXI and AXI4-Stream reset rules ask (doc/interface.rst, Resets).
+Up to release 1.7 they followed the pin only at the third edge of their
+clock. The five registers take the pin at their `RESET_B` and keep the
+synchronized reset, which holds them at the first two edges after release,
+so the release needs no timing against the clock. Every other register keeps
+its retimed reset. The change is wired on spare buffers in Metal1 to Metal3
+of release 1.5's layout (106 MHz) and of the 120 MHz grade's, with no cell
+added, removed, resized or moved, and both are filled again (`make fill`,
+`make grade-fill`). `ID` stays 0x02. The figures below name their runs, and
+runs/15-release-1.8.rst gives the record.
+
+RELEASE_LINE
 
 Release 1.6 adds a 120 MHz grade of the same function beside release 1.5,
 laid out again from revision 2's synthesis in its own flow variant
@@ -64,6 +56,48 @@ digest. The read-port report of the routed database is runs/read_ports.txt
 The hand-off views are built by `make views` (`make grade-views`) and described in
 doc/integration.rst. The abstract, the timing models, the three hand-off
 SDCs and the scan chain order are committed in views/ (views/grade_120/).
+
+## Changes in release 1.8
+
+- The locked testbench now fails when BVALID or RVALID is high while
+  `s_axil_aresetn` is low, or TVALID while `rst_n` is low, and counts the
+  output beats due after `rst_n` falls as lost. On revision 2's RTL its runs
+  `resets`, `dr1`, `dr2_dr3` and `unlocked` fail (run 61); on revision 3 all
+  eleven pass.
+- RTL: the five valid registers take an asynchronous clear from their pin
+  (doc/plan.rst, Resets). In function the 4 ns bound from each reset pin now
+  covers the clears' recovery check, and the hold exception drops their
+  removal, since `make reset-release` proves on each final netlist that
+  their `D` is 0 while the synchronizer's second stage is 0. In `capture`
+  both checks are timed from the tester's window.
+- Layout: `eco/revision3.tcl` and `eco/revision3_120.tcl` move the five
+  `RESET_B` pins from their tie nets to the pins' input buffers, through
+  three spare buffers to lane 0 and one to BVALID on release 1.5 (four and
+  one on the grade). They run in flow variants `rev3` and `grade_120_rev3`
+  (doc/plan.rst, Revision 3). With Metal4 guides the grade's first run left
+  two antenna violations (run 62), so the nets are routed on Metal1 to
+  Metal3.
+- Sources: revision 2's files are kept as `eco/revision3.patch` and rebuilt
+  by `make rev2-sources` against `eco/revision2.sha256`; revision 1's are
+  rebuilt from them by undoing `eco/revision2.patch`. The base, revision 2,
+  the capture fix and the grade's own layout are built from those copies,
+  with their stage hashes unchanged. The base, rebuilt on a new machine from
+  the committed files, equals release 1.3 byte for byte (`make
+  base-digest`, run 61).
+- Sign-off: the reset crossing in function moves from the shared settings
+  into each configuration; the revision-3 ones list the clears first, with
+  their reason. The grade's configuration gains a `[frozen]` table against
+  its own routed layout (Via4 and above unchanged).
+- New own checks: `make reset-release` (fails on release 1.5's netlist,
+  whose clears are tied high), `make bench-reset-outputs` with four
+  mutants, `make rev2-sources-fault`, `make grade-mask-diff`.
+- doc/interface.rst states nine rules that it left open: when a read of
+  `STATUS` and `POSITION` samples the core, unnamed bits, the unlisted
+  address ranges, a first TUSER in mid-line, `POSITION` while unlocked, the
+  arrival of a table access at the core, the start of the 1,024-cycle
+  timeout, low-half column writes during a core reset, and the 528-cycle
+  bound on an access.
+- Review: DR-59 (the fault) and DR-60 to DR-65 (the choices of the mend).
 
 ## Changes in release 1.7
 
@@ -597,8 +631,18 @@ What stays open:
   slack at the slow corner up to 11 ps off sign-off's, beyond its 1 ps. On
   the views' own parasitics every run agrees. It stands in signoff/pending
   as `sdc-readback`.
-- Release 1.3's configuration was not run again for release 1.7; its
-  layout, views and settings are unchanged, and it passed in run 50.
+- Sign-off's mutant draw on revision 3 leaves a new survivor, mutant 5,
+  lane 0's TUSER register without any reset. The locked bench does not
+  check TUSER during a reset. `make bench-reset-outputs-mutants` catches it,
+  but its bench cannot join sign-off's mutants check: with no mutant on,
+  sign-off's mutant build keeps `m_axis_tuser` high after `rst_n` falls,
+  where it gates that register's clear with the mutant's select
+  (doc/verification.rst, Coverage and mutants).
+- The fall of the five cleared outputs after their reset pin is not timed,
+  since the timer leaves paths through a clear untimed, and the timing
+  models hold no arc for it (doc/integration.rst, Resets).
+- `eco/revision3.tcl` and `eco/revision3_120.tcl` repeat their two small
+  procedures, since each layout's stage hashes its own patch alone.
 - The grade's worst setup path (+0.220 ns without fill, +0.167 ns with the
   fill grounded) is the sequencer's enable of the register file's clock
   gates, whose wire crosses the register file; the register file, the lanes
@@ -684,21 +728,22 @@ What stays open:
 - Tags set in one checkout do not travel with the repository, so releases
   are named by commit.
 
-signoff/pending holds the two TM2.c rows of the density sign-offs and the
-grade's clock-network miss. No locked limit was found to misstate the
-requirements.
+signoff/pending holds the two TM2.c rows of the density sign-offs, the
+grade's clock-network miss and the read-back difference of the hand-off
+SDCs. No locked limit was found to misstate the requirements.
 
-RTL freeze: the RTL of commit d271261 is frozen as revision 1, and
-revision 2 changes it only for `SHORT_LINE` and the `ID` value. Any later
-change to rtl/ needs a reason from a report, a review finding or a failing
-test.
+RTL freeze: the RTL of commit d271261 is frozen as revision 1. Revision 2
+changes it only for `SHORT_LINE` and the `ID` value, and revision 3 only for
+the clears of the five valid registers, on the failing runs of the locked
+testbench. Any later change to rtl/ needs a reason from a report, a review
+finding or a failing test.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| doc/interface.rst | ports, pixel format, correction arithmetic, tables, registers, resets, scan test procedure (revision 2) |
-| doc/plan.rst | units, pipeline, internal interfaces, clocks and modes, budgets, floorplan, spare cells, revision 2, capture fix, 120 MHz grade, fill |
+| doc/interface.rst | ports, pixel format, correction arithmetic, tables, registers, resets, scan test procedure (revision 3) |
+| doc/plan.rst | units, pipeline, internal interfaces, clocks and modes, budgets, floorplan, spare cells, revision 2, capture fix, revision 3, 120 MHz grade, fill |
 | doc/design_review.rst | faults found in the plan, their fixes and the tests that cover them |
 | doc/verification.rst | testbench runs, coverage, mutants, own checks and what is not covered |
 | doc/integration.rst | what the chip provides and expects around the block |
@@ -716,22 +761,25 @@ IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's function group (design, bench, coverage, mutants), `make bench` with the register file checker and its fault, the four-state, parameter and TopMetal2 checks, the flow through global placement with its gate, the floorplan, scan shift, scan capture, scan-chain, abstract, read-port and spare checks on the placed database, the chip rails, pin positions and chip pin routes over the committed abstract, and `signoff run --early` |
+| `make ci` | the test command: sign-off's function group (design, bench, coverage, mutants), `make bench` with the register file checker and its fault, `make bench-reset-outputs` with its mutants, the fault case of `make rev2-sources`, the four-state, parameter and TopMetal2 checks, the flow through global placement with its gate, the floorplan, scan shift, scan capture, scan-chain, abstract, read-port and spare checks on the placed database, the chip rails, pin positions and chip pin routes over the committed abstract, and `signoff run --early` |
 | `make bench` | every testbench run in Verilator, with the register file and status checkers |
 | `make bench-rev2-mutants` | the nine `SHORT_LINE` mutants, each on its own copy of the RTL |
 | `make place` | synthesis of revision 1, floorplan, scan, power grid and placement of the base |
 | `make base` | the base of release 1.3 to GDS; `make base-digest` holds it to release 1.3's digest |
-| `make final` | the base, the synthesis of revision 2, revision 2's metal-only stage and the capture fix, to the GDS of release 1.5 (`make revision` stops at revision 2) |
+| `make final` | the base, the synthesis of revisions 2 and 3, revision 2's metal-only stage, the capture fix and revision 3's stage, to the GDS of release 1.8 at 106 MHz (`make revision` stops at revision 2, `make capture` at release 1.5) |
+| `make rev2-sources`, `make rev1-sources` | revision 2's files in build/rev2 and revision 1's in build/rev1, rebuilt from the patches and held to their digests |
+| `make reset-release` | the proofs of the five clears and their release on the final netlist (runs/reset_release.txt; `grade-reset-release` for the grade); `reset-release-fault` runs them on release 1.5's netlist |
+| `make bench-reset-outputs` | the bench of the output controls through resets, and with `-mutants` its four mutants |
 | `make scan-capture` | the capture test on the released netlist (runs/scan_capture.txt); `make scan-capture-fault` swaps two flip-flops of the chain file |
 | `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF, hand-off SDCs of the three modes and scan chains in build/views |
 | `make signoff` | every stage from a clean checkout, the fill, the views, `signoff run` of filled release 1.5, of its density configuration and of release 1.3, the project's own checks, the fill reports and the reports under runs/ |
-| `make grade` | the 120 MHz grade from revision 2's synthesis to GDS in flow variant `grade_120` (`make grade-place` and `make grade-grt` stop earlier; `make grade-place` also checks the floorplan, the capture distances and the spares) |
+| `make grade` | the 120 MHz grade from revision 2's synthesis to GDS in flow variant `grade_120`, and revision 3's stage in `grade_120_rev3` (`make grade-layout` stops before revision 3, `make grade-place` and `make grade-grt` earlier; `make grade-place` also checks the floorplan, the capture distances and the spares) |
 | `make grade-views` | the grade's views in build/views_120 |
 | `make signoff-grade` | the grade to GDS, its fill, its views, `signoff run` of signoff/monreale_dmc_120.toml and its density configuration, its fill reports, its own reports under runs/grade_120/, the capture distances and the check of the grade's sources |
 | `make grade-probe` | sign-off timing of release 1.5's layout with the grade's constraints, and its path classes (runs/grade_120/probe_paths.txt) |
 | `make grade-sources` | writes the grade's SDC and sign-off settings from release 1.5's; `make grade-sources-check` holds the committed ones to them |
-| `make mask-diff`, `make eco-nets`, `make eco-slack` | the layers, nets and endpoint slack that revision 2 and the capture fix change against the base, and the capture fix against release 1.4 (runs/mask_diff.txt, runs/mask_diff_capture.txt, runs/eco_nets.txt, runs/eco_nets_capture.txt, runs/eco_slack.txt) |
-| `make eco-patch` | writes eco/revision2.patch from the git history (the only target that needs it) |
+| `make mask-diff`, `make eco-nets`, `make eco-slack` | the layers, nets and endpoint slack that the three metal-only stages change against the base, the capture fix against release 1.4 and revision 3 against release 1.5 (runs/mask_diff.txt, runs/mask_diff_capture.txt, runs/mask_diff_revision3.txt, runs/eco_nets*.txt, runs/eco_slack.txt); `make grade-mask-diff` compares the grade with revision 3 against the grade without |
+| `make eco-patch` | writes eco/revision3.patch from the git history (the only target that needs it) |
 | `make clock-power` | the clock network's power split by kind, level and group, the registers' clock pins and the scan hops, on sign-off's parasitics and workload activity (runs/clock_power.txt) |
 | `make clock-trace` | the `clk` arrivals at the slow corner by gated group, on sign-off's parasitics (runs/clock_trace.txt) |
 | `make spare-report` | the spare cells by kind and area, their ties, supplies and `dont_touch`, the used spares and their nets, and each flip-flop's distance to the nearest cluster (runs/spares.txt) |
