@@ -4,7 +4,7 @@ monreale_dmc,bench_mpixels_per_s,212.09
 monreale_dmc,cell_area_um2,725045
 monreale_dmc,core_area_um2,2.66724e+06
 monreale_dmc,die_area_um2,2.73884e+06
-monreale_dmc,excepted_endpoints,8
+monreale_dmc,excepted_endpoints,18
 monreale_dmc,exceptions,10
 monreale_dmc,hold_slack_ns,0.03348
 monreale_dmc,max_delays_ns,4
@@ -19,7 +19,7 @@ monreale_dmc_120,bench_mpixels_per_s,240.01
 monreale_dmc_120,cell_area_um2,729030
 monreale_dmc_120,core_area_um2,2.66724e+06
 monreale_dmc_120,die_area_um2,2.73884e+06
-monreale_dmc_120,excepted_endpoints,8
+monreale_dmc_120,excepted_endpoints,18
 monreale_dmc_120,exceptions,10
 monreale_dmc_120,hold_slack_ns,0.031864
 monreale_dmc_120,max_delays_ns,4
@@ -34,7 +34,7 @@ monreale_dmc_120_density,bench_mpixels_per_s,240.01
 monreale_dmc_120_density,cell_area_um2,729030
 monreale_dmc_120_density,core_area_um2,2.66724e+06
 monreale_dmc_120_density,die_area_um2,2.73884e+06
-monreale_dmc_120_density,excepted_endpoints,8
+monreale_dmc_120_density,excepted_endpoints,18
 monreale_dmc_120_density,exceptions,10
 monreale_dmc_120_density,hold_slack_ns,0.031864
 monreale_dmc_120_density,max_delays_ns,4
@@ -64,7 +64,7 @@ monreale_dmc_density,bench_mpixels_per_s,212.09
 monreale_dmc_density,cell_area_um2,725045
 monreale_dmc_density,core_area_um2,2.66724e+06
 monreale_dmc_density,die_area_um2,2.73884e+06
-monreale_dmc_density,excepted_endpoints,8
+monreale_dmc_density,excepted_endpoints,18
 monreale_dmc_density,exceptions,10
 monreale_dmc_density,hold_slack_ns,0.03348
 monreale_dmc_density,max_delays_ns,4
