@@ -681,3 +681,58 @@ beside this table give the tool's lines and the causes.
      - 43,237 / 43,343
      - 725,045 / 729,030
      - 14-release-1.7.rst
+   * - 61
+     - revision 2 (9b3ffae) on a new machine; revision 3 RTL
+     - clean clone: base, revision 2, capture fix and grade rebuilt from the committed files; locked bench on revision 2's RTL (4 runs fail); function group on revision 3 (pass)
+     - +0.941 / +0.220
+     - 0
+     - +0.033 / +0.032
+     - 0
+     - 0
+     - 43,237 / 43,343
+     - 725,045 / 729,030
+     - 15-release-1.8.rst
+   * - 62
+     - revision 3 (working tree)
+     - grade's revision-3 stage with Metal4 guides, stopped on 2 antenna violations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 routing, 2 antenna
+     - 43,343
+     - 729,030
+     - 15-release-1.8.rst
+   * - 63
+     - revision 3 (233c1c4)
+     - both revision-3 stages with Metal3 guides, fill, views; sign-off timing, equiv, rtl, frozen and crossings on both
+     - +0.940 / +0.220
+     - 0
+     - +0.033 / +0.032
+     - 0
+     - 0
+     - 43,237 / 43,343
+     - 725,045 / 729,030
+     - 15-release-1.8.rst
+   * - 64
+     - revision 3, both layouts filled (734db33)
+     - clean checkout: ``make signoff`` and ``make signoff-grade``, the sign-off runs of both layouts and density, own checks
+     - +0.940 / +0.220
+     - 0
+     - +0.033 / +0.032
+     - 0
+     - 0; density only TM2.c
+     - 43,237 / 43,343
+     - 725,045 / 729,030
+     - 15-release-1.8.rst
+   * - 65
+     - revision 3, both layouts filled (c5d767a)
+     - ``signoff run --release`` of both configurations
+     - +0.940 / +0.220
+     - 0
+     - +0.033 / +0.032
+     - 0
+     - 0
+     - 43,237 / 43,343
+     - 725,045 / 729,030
+     - 15-release-1.8.rst

@@ -1,0 +1,197 @@
+Release 1.8, reset clears of the valid outputs
+==============================================
+
+Release 1.8 is revision 3 of the block in the metal layers of both shipped
+layouts, release 1.5's at 106 MHz and the 120 MHz grade's. BVALID, RVALID
+and the output stream's TVALID, TUSER and TLAST now fall as soon as their
+reset pin is low. The design is in doc/plan.rst (Resets, Revision 3), the
+interface in doc/interface.rst (Resets, Test), and the choices in
+doc/design_review.rst, DR-59 to DR-65.
+
+The fault (run 61)
+------------------
+
+The locked testbench holds BVALID and RVALID low while ``s_axil_aresetn`` is
+low and TVALID low while ``rst_n`` is low, and counts the output beats due
+after ``rst_n`` falls as lost. Built on revision 2's RTL (a clone of 9b3ffae
+with that testbench), ``make -k bench`` gave::
+
+    FAIL resets           0.07 s  BENCH FAIL resets: cycle 6895: m_axis_tvalid high while rst_n is low
+    FAIL dr1              0.10 s  BENCH FAIL dr1: cycle 6482: m_axis_tvalid high while rst_n is low
+    FAIL dr2_dr3          0.10 s  BENCH FAIL dr2_dr3: cycle 9059: m_axis_tvalid high while rst_n is low
+    FAIL unlocked         0.21 s  BENCH FAIL unlocked: cycle 11907: m_axis_tvalid high while rst_n is low
+
+and the other seven runs passed. Every register took its reset through the
+two-flip-flop synchronizer, so the valid outputs followed the pin only at the
+third edge of their clock.
+
+Rebuild on a new machine (run 61)
+---------------------------------
+
+The build folder of release 1.7 was gone, so a clean clone of 9b3ffae built
+the base, revision 2, the capture fix and the grade from the committed files
+on 6 threads: the base and both metal-only stages in 97 minutes, the grade
+in 60 minutes beside it. ``make base-digest`` then found the base equal to
+release 1.3's database, DEF and netlist byte for byte. The revision-3 stages
+start from these layouts.
+
+The mend
+--------
+
+The five registers take the pin at an asynchronous clear and keep the
+synchronized reset. In the netlists they are ``sdfrbpq_1`` cells whose
+``RESET_B`` was tied high, so the patch only moves ``RESET_B`` to the pin's
+input buffer net, through spare buffers where the register is far away. On
+the revision-3 RTL, sign-off's function group (``--only
+lock,design,bench,coverage,mutants``) passed: 11 of 11 runs, lines 99.65%,
+branches 99.57%, mutants 28 of 30 and 20 of 20. The draw moved with the RTL
+text, and its new survivor, mutant 5, leaves lane 0's TUSER register without
+any reset, which the locked bench does not check during a reset.
+
+``tests/reset/dmc_reset_outputs_tb.sv``, written from the interface, holds
+the five outputs low while their pin is low and TUSER and TLAST low while
+TVALID is low, over 90 resets a run at random phases. ``make
+bench-reset-outputs-mutants`` shows it failing on four mutants, TUSER or
+TLAST never reset (mutant 5's change) and TVALID or BVALID reset only
+synchronously. Given to sign-off as an extra bench, it failed with no mutant
+on::
+
+    ERROR mutants      0 of 1 items passed, 578 s
+        error run: with no mutant on, run seed=1 of dmc_reset_outputs_tb does not pass on the RTL as Yosys reads it:
+        BENCH FAIL: check (a): m_axis_tvalid 0, m_axis_tuser 1, m_axis_tlast 0 while rst_n is low
+
+Sign-off's mutant build clears ``m_axis_tuser`` from ``rst_n | select[5]``,
+mutant 5's select. A probe added to a copy of the bench saw that net fall at
+5686.413 ns while the register kept its 1; TVALID and TLAST, cleared from
+``rst_n`` itself, fell. The bench was taken out of the configuration again,
+and it runs as an own check.
+
+Metal-only stages (runs 62 and 63)
+----------------------------------
+
+``flow/eco_spares.tcl`` runs ``eco/revision3_120.tcl`` on the grade's routed
+layout and ``eco/revision3.tcl`` on release 1.5's. With guides up to Metal4
+(run 62) the grade's stage routed clean but stopped on the antenna check::
+
+    eco_spares: 0 routing violations
+    [INFO ANT-0002] Found 2 net violations.
+    eco_spares: 2 antenna violations
+    Error: eco_spares.tcl, 354 eco_spares: 2 nets break the antenna rule
+
+A diode would be a new cell. With guides up to Metal3, as for the capture fix
+(run 63), both stages passed:
+
+==================================  ==================  ==================
+                                    1.5 (``rev3``)      grade
+==================================  ==================  ==================
+spares used                         4 buffers           5 buffers
+nets routed again                   14                  15
+other nets moved by the router      3                   6
+routing violations, antennas        0, 0                0, 0
+detailed route                      446 s               448 s
+==================================  ==================  ==================
+
+No cell was added, removed, resized or moved in either layout.
+
+Timing of the new arcs
+----------------------
+
+Sign-off's ``slack`` check on each unfilled revision-3 layout (``--only``
+timing groups, ``-D gds=`` the routed GDS; working runs in build/signoff)
+gave the worst recovery and removal slacks below. In ``func`` the recovery
+check counts against the 4 ns bound from the pin, and removal is dropped
+with the hold check of the reset pins.
+
+========================================  ================  ================
+Check, mode, corner                       1.5               grade
+========================================  ================  ================
+recovery, func, slow_1p08V_125C           +1.426 ns         +1.086 ns
+recovery, func, fast_1p32V_m40C           +3.113 ns         +3.003 ns
+recovery, capture, slow_1p08V_125C        +26.943 ns        +26.461 ns
+removal, capture, slow_1p08V_125C         +0.617 ns         +0.347 ns
+removal, capture, fast_1p32V_m40C         +0.138 ns         +0.060 ns
+========================================  ================  ================
+
+The worst recovery paths end at lane 0's registers, after three (1.5) or
+four (grade) spare buffers. The worst removal path is RVALID's, which takes
+the input buffer's net directly. Setup and hold elsewhere moved by at most
+1 ps: func setup +0.940 ns (1.5) and +0.220 ns (grade), hold +0.033 ns and
++0.032 ns at the fast corner. ``equiv``, ``rtl``, ``frozen`` and
+``crossings`` passed on both layouts in the same runs, the clears listed as
+``other/rst_n`` and not verified by sign-off. ``make reset-release`` passes
+its 14 proofs on both final netlists and fails its five clear proofs on
+release 1.5's netlist.
+
+Sign-off (run 64) and release (run 65)
+--------------------------------------
+
+A clean clone of 734db33, with the routed layouts and fills of the working
+build reused by their stage hashes and fill digests, ran ``make signoff`` and
+then, 40 minutes later, ``make signoff-grade`` (run 64). Views were built
+again and equal the committed ones byte for byte. Release 1.5's sign-off and
+its density run failed on the record alone::
+
+    FAIL  record       16 of 17 items passed, 0 s
+        fail excepted_endpoints: 18, recorded as 8 (within 0.02)
+    SIGNOFF FAIL monreale_dmc (not signed off): 31 passed; failed: record; not applicable: levels, faults
+    SIGNOFF FAIL monreale_dmc_density (not signed off): 30 passed; failed: record; open: drc; not applicable: levels, faults
+        fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' [open: ...]
+
+The ten new endpoints of the reset pins' bound are the clears' recovery
+checks, so the record was renewed with ``--only exceptions,record --record``
+for the four configurations (c5d767a). Everything else passed, DRC with the
+kit's extra rules in 58 minutes on the filled GDS, LVS, gatesim 22 of 22,
+equiv, rtl and frozen among them.
+
+The grade's sign-off and its density run had passed 29 checks each, with
+none failed, and were still in DRC with the kit's extra rules when the
+release landed. The grade's fill reports and own reports of run 64 were not
+finished then either, so runs/grade_120/ keeps release 1.7's fill reports,
+and the grade's figures with the fill grounded are release 1.7's layout.
+
+Release runs (run 65), in a second clean clone of c5d767a with the first's
+build folder copied::
+
+    signoff run signoff/monreale_dmc.toml --release --out build/signoff/release_monreale_dmc
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS monreale_dmc: 32 passed; not applicable: levels, faults
+    signoff run signoff/monreale_dmc_120.toml --release --out build/signoff/release_monreale_dmc_120
+    SIGNOFF PASS monreale_dmc_120: 32 passed; not applicable: levels, faults
+
+in 34 min 20 s and 27 min 59 s. The grade now has a ``frozen`` check, so its
+count rises from 31 to 32. Setup +0.940 ns and +0.220 ns (func, slow), hold
++0.033 ns and +0.032 ns (fast), capture setup +23.17 ns and +22.77 ns, shift
++26.88 ns and +26.97 ns.
+
+Power on the workload (typ_1p20V_25C, sign-off's figures without fill):
+
+=====================  ===========  ===========
+Group                  1.8          grade
+=====================  ===========  ===========
+clock network          5.973 mW     7.099 mW
+total                  18.216 mW    20.960 mW
+=====================  ===========  ===========
+
+With the fill grounded (``make fill-power`` in run 64), release 1.8 reads
+18.18 mW and a clock network of 6.04 mW. Its control total reads 18.03 mW,
+0.18 mW under sign-off's, while its clock network equals sign-off's
+5.973 mW; the difference in the other groups was not traced.
+
+Revision 3 adds no clock load, so the clock network stays as in releases 1.5
+and 1.6.
+
+Not run or open
+---------------
+
+- The grade's clock network on the grounded-fill bound stays over its
+  7.1 mW limit (``grade-fill-power`` in signoff/pending), and the hand-off
+  SDCs' read-back difference stays open (``sdc-readback``).
+- The extra bench cannot join sign-off's mutants check (above), so
+  survivor 5 rests on ``make bench-reset-outputs-mutants``.
+- The fall of the five outputs after their pin is not timed, and the timing
+  models hold no arc for it.
+- The revision-3 patch files repeat their two procedures.
+- CI was not run on the landing commit before it landed here; its new
+  targets (``bench-reset-outputs``, its mutants, ``rev2-sources-fault``) and
+  ``signoff-early`` were run in the working checkout (pass).
