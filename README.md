@@ -806,7 +806,7 @@ IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 | `make bench-reset-outputs` | the bench of the output controls through resets, and with `-mutants` its four mutants |
 | `make scan-capture` | the capture test on the released netlist (runs/scan_capture.txt); `make scan-capture-fault` swaps two flip-flops of the chain file |
 | `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF, hand-off SDCs of the three modes and scan chains in build/views |
-| `make signoff` | every stage from a clean checkout, the fill, the views, `signoff run` of filled release 1.5, of its density configuration and of release 1.3, the project's own checks, the fill reports and the reports under runs/ |
+| `make signoff` | every stage from a clean checkout, the fill, the views, `signoff run` of the filled 106 MHz layout of revision 3, of its density configuration and of release 1.3, the project's own checks, the fill reports and the reports under runs/ |
 | `make grade` | the 120 MHz grade from revision 2's synthesis to GDS in flow variant `grade_120`, and revision 3's stage in `grade_120_rev3` (`make grade-layout` stops before revision 3, `make grade-place` and `make grade-grt` earlier; `make grade-place` also checks the floorplan, the capture distances and the spares) |
 | `make grade-views` | the grade's views in build/views_120 |
 | `make signoff-grade` | the grade to GDS, its fill, its views, `signoff run` of signoff/monreale_dmc_120.toml and its density configuration, its fill reports, its own reports under runs/grade_120/, the capture distances and the check of the grade's sources |
@@ -817,9 +817,9 @@ IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 | `make clock-power` | the clock network's power split by kind, level and group, the registers' clock pins and the scan hops, on sign-off's parasitics and workload activity (runs/clock_power.txt) |
 | `make clock-trace` | the `clk` arrivals at the slow corner by gated group, on sign-off's parasitics (runs/clock_trace.txt) |
 | `make spare-report` | the spare cells by kind and area, their ties, supplies and `dont_touch`, the used spares and their nets, and each flip-flop's distance to the nearest cluster (runs/spares.txt) |
-| `make fill`, `make grade-fill` | the fill of release 1.5's layout (its front end from the base) and of the grade's, with the keep-out, the nets of the worst paths and the density report in build/fill/ |
+| `make fill`, `make grade-fill` | the fill of the 106 MHz layout of revision 3 (its front end from the base) and of the grade's (its front end from the grade's own layout), with the keep-out, the nets of the worst paths and the density report in build/fill/ |
 | `make fill-timing`, `fill-power`, `fill-capacitance`, `fill-reports` | setup and hold in every mode and corner, the power split, the capacitance added by net class, and the path classes, slews, clock arrivals and read ports, with the fill grounded and without (`grade-` versions for the grade) |
-| `make fill-mask-diff`, `make fill-abstract`, `make rcx-fill-case` | the base with release 1.5's front-end fill against filled release 1.5, the fill against the abstract's obstructions, and the extractor's small case |
+| `make fill-mask-diff`, `make fill-abstract`, `make rcx-fill-case` | the base with the 106 MHz layout's front-end fill against that filled layout, the fill against the abstract's obstructions, and the extractor's small case |
 | `make fill-picture` | Metal2 and its fill over 60 x 40 um of the core (runs/fill_region.png) |
 | `make picture`, `make unit-picture` | the routed layout and the placement by unit, as PNG under runs/ |
 
