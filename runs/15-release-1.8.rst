@@ -143,11 +143,17 @@ for the four configurations (c5d767a). Everything else passed, DRC with the
 kit's extra rules in 58 minutes on the filled GDS, LVS, gatesim 22 of 22,
 equiv, rtl and frozen among them.
 
-The grade's sign-off and its density run had passed 29 checks each, with
-none failed, and were still in DRC with the kit's extra rules when the
-release landed. The grade's fill reports and own reports of run 64 were not
-finished then either, so runs/grade_120/ keeps release 1.7's fill reports,
-and the grade's figures with the fill grounded are release 1.7's layout.
+The grade's two runs ended the same way::
+
+    PASS  drc          3 of 3 items passed, 6832 s
+    SIGNOFF FAIL monreale_dmc_120 (not signed off): 31 passed; failed: record; not applicable: levels, faults
+    SIGNOFF FAIL monreale_dmc_120_density (not signed off): 30 passed; failed: record; open: drc; not applicable: levels, faults
+
+Their DRC took 114 minutes, since a memory watch stopped the grade's make
+for 46 minutes while four sign-off runs shared the machine. The grade's fill
+reports and own reports of run 64 had not ended when the release landed, so
+runs/grade_120/ keeps release 1.7's fill reports, and the grade's figures
+with the fill grounded are release 1.7's layout.
 
 Release runs (run 65), in a second clean clone of c5d767a with the first's
 build folder copied::

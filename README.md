@@ -606,8 +606,8 @@ before landing.
 | Power | at most 21.6 mW, clock network at most 7.1 mW, typical corner | 20.96 mW, clock network 7.099 mW |
 | Static IR drop | within 3% per rail | 0.069% (`VSS`) |
 | Read ports | each port's worst slack and the register file's share | read +1.54 to +2.65 ns, to the lanes +1.25 to +2.05 ns, 17.58% (runs/grade_120/read_ports.txt) |
-| DRC, LVS | no marker, clean | 0 markers and LVS clean on the filled GDS of revision 3 (run 65, the kit's deck without its extra rules); with the extra rules, release 1.7's layout (run 59) |
-| Density | the kit's density rules | every rule on the filled GDS but TM2.c, which is the chip's (run 59) |
+| DRC, LVS | no marker, clean | 0 markers with the kit's extra rules (run 64) and LVS clean, on the filled GDS of revision 3 |
+| Density | the kit's density rules | every rule on the filled GDS of revision 3 but TM2.c, which is the chip's (run 64) |
 | Power with fill | as above, fill grounded | 21.14 mW; clock network **7.186 mW, over 7.1 mW** |
 | Setup with fill | as above, fill grounded | +0.167 ns, func, slow; hold +0.034 ns fast |
 | Scan | full scan, chains flushed, capture tested | 8 chains flushed; 16 capture patterns, 73,520 values, 0 mismatches (runs/grade_120/scan_capture.txt) |
@@ -669,9 +669,11 @@ What stays open:
 - The clean checkout's `make signoff` and `make signoff-grade` (run 64) had
   not ended when release 1.8 landed: release 1.3's sign-off, the slew,
   path-class, clock and spare reports and the mask and net comparisons of
-  `make signoff`, and the grade's DRC with the kit's extra rules, its
-  density run, fill reports and own reports of `make signoff-grade`, were
-  still to come. Every step that had ended passed, the fault cases included.
+  `make signoff`, and the grade's fill reports and own reports of `make
+  signoff-grade`, were still to come. Every step that had ended passed, the
+  fault cases included, but the record, which the release commit renews
+  (the grade's DRC with the kit's extra rules passed, and its density run
+  found only TM2.c).
   The grade's figures with the fill grounded and runs/grade_120/fill/ are
   therefore release 1.7's layout.
 - `make fill-power`'s control total reads 18.03 mW against sign-off's
