@@ -151,9 +151,12 @@ The grade's two runs ended the same way::
 
 Their DRC took 114 minutes, since a memory watch stopped the grade's make
 for 46 minutes while four sign-off runs shared the machine. The grade's fill
-reports and own reports of run 64 had not ended when the release landed, so
-runs/grade_120/ keeps release 1.7's fill reports, and the grade's figures
-with the fill grounded are release 1.7's layout.
+reports then ran on revision 3 (runs/grade_120/fill/): setup +0.167 ns
+(func, slow) and hold +0.034 ns (fast) with the fill grounded, no failing
+endpoint, and a clock network of 7.187 mW against 7.099 mW without fill, the
+listed miss ``grade-fill-power`` (7.186 and 7.098 mW on release 1.7). Its
+control total reads 20.77 mW against sign-off's 20.96 mW, as on release 1.8.
+The grade's own reports after them had not ended when the release landed.
 
 Release runs (run 65), in a second clean clone of c5d767a with the first's
 build folder copied::

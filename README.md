@@ -589,8 +589,8 @@ another source. Where the 1.8 column reads "same", the figure is 1.5's.
 Figures of the grade's release run of revision 3 (run 65) where the row
 names no other source, and its reports in runs/grade_120/. Every other
 target of the table above holds for the grade as for 1.8. The rows with
-fill are release 1.7's layout (run 59) and were not run again on revision 3
-before landing.
+fill come from the clean checkout's `make signoff-grade` on revision 3 (run
+64).
 
 | Target | Requirement of the grade | Grade |
 |---|---|---|
@@ -608,8 +608,8 @@ before landing.
 | Read ports | each port's worst slack and the register file's share | read +1.54 to +2.65 ns, to the lanes +1.25 to +2.05 ns, 17.58% (runs/grade_120/read_ports.txt) |
 | DRC, LVS | no marker, clean | 0 markers with the kit's extra rules (run 64) and LVS clean, on the filled GDS of revision 3 |
 | Density | the kit's density rules | every rule on the filled GDS of revision 3 but TM2.c, which is the chip's (run 64) |
-| Power with fill | as above, fill grounded | 21.14 mW; clock network **7.186 mW, over 7.1 mW** |
-| Setup with fill | as above, fill grounded | +0.167 ns, func, slow; hold +0.034 ns fast |
+| Power with fill | as above, fill grounded | 20.95 mW (`make grade-fill-power`, control 20.77 mW); clock network **7.187 mW, over 7.1 mW** (run 64) |
+| Setup with fill | as above, fill grounded | +0.167 ns, func, slow; hold +0.034 ns fast (run 64) |
 | Scan | full scan, chains flushed, capture tested | 8 chains flushed; 16 capture patterns, 73,520 values, 0 mismatches (runs/grade_120/scan_capture.txt) |
 
 ## Status
@@ -629,7 +629,8 @@ in standard cells with eight read ports and one write port.
 What stays open:
 
 - The 120 MHz grade's clock network misses its 7.1 mW limit with the fill
-  grounded: 7.186 mW against 7.098 mW without fill, which is the lower bound.
+  grounded: 7.187 mW against 7.099 mW without fill on revision 3 (run 64;
+  7.186 and 7.098 mW on release 1.7), the lower bound.
   The fill floats, and no extractor here models that, so the true figure lies
   between the two and is not known. The 2 uW of margin allow about 30 fF of
   added clock capacitance, and the 800 um windows over the middle of the core
@@ -674,8 +675,6 @@ What stays open:
   fault cases included, but the record, which the release commit renews
   (the grade's DRC with the kit's extra rules passed, and its density run
   found only TM2.c).
-  The grade's figures with the fill grounded and runs/grade_120/fill/ are
-  therefore release 1.7's layout.
 - `make fill-power`'s control total reads 18.03 mW against sign-off's
   18.22 mW on release 1.8, while its clock network equals sign-off's
   5.973 mW. In release 1.7 the totals agreed; the cause was not traced.
