@@ -419,4 +419,6 @@ Not covered
   (runs/slew_report.txt, runs/slew_report_capture.txt).
 * The DUT runs only at the released ``KNOTS`` = 5 in the bench. The other
   values are built and linted by ``make param-check`` and checked through
-  the model's own cross-check.
+  the model's own cross-check. Its lint (``-Wall``) waives ``SYNCASYNCNET``
+  for ``rst_n`` and ``s_axil_aresetn`` alone, since each clears its port's
+  output registers and feeds its synchronizer.

@@ -49,9 +49,10 @@ param-check-fault:
 	@if scripts/param_check.sh $(CHECKS_OUT)/param_fault/rtl $(CHECKS_OUT)/param_fault > $(CHECKS_OUT)/param_fault/check.log 2>&1; then \
 	    echo "param-check-fault: the check passed a wrong row width"; exit 1; \
 	fi
-	@grep -q '^param-check: KNOTS = 3 fails lint' $(CHECKS_OUT)/param_fault/check.log || \
+	@grep -q '^param-check: KNOTS = 3 fails lint' $(CHECKS_OUT)/param_fault/check.log && \
+	    grep -q '^%Warning-SELRANGE' $(CHECKS_OUT)/param_fault/check.log || \
 	    { echo "param-check-fault: the check failed for another reason (log $(CHECKS_OUT)/param_fault/check.log)"; exit 1; }
-	@grep -m 2 'SELRANGE' $(CHECKS_OUT)/param_fault/check.log || true
+	@grep -m 2 'SELRANGE' $(CHECKS_OUT)/param_fault/check.log
 	@echo "param-check-fault: the wrong row width at KNOTS = 3 was caught"
 
 # Read-port slack and register file area from the routed database

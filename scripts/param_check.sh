@@ -46,6 +46,13 @@ echo "param-check: default KNOTS = $default, building KNOTS = ${values[*]}"
 # Keep the kit's own models out of the lint
 printf '`verilator_config\nlint_off -file "%s/*"\n' "$kit" > "$out_dir/kit.vlt"
 
+# Each reset pin clears its port's valid and control output registers at RESET_B and
+# is sampled as data by its synchronizer (doc/plan.rst, Resets), so SYNCASYNCNET is
+# waived for these two pins at the top level and nowhere else.
+for pin in rst_n s_axil_aresetn; do
+    printf 'lint_off -rule SYNCASYNCNET -file "*/monreale_dmc.sv" -match "*: '"'"'%s'"'"'"\n' "$pin"
+done >> "$out_dir/kit.vlt"
+
 status=0
 summary=()
 for knots in "${values[@]}"; do
