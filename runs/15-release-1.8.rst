@@ -66,6 +66,13 @@ mutant 5's select. A probe added to a copy of the bench saw that net fall at
 ``rst_n`` itself, fell. The bench was taken out of the configuration again,
 and it runs as an own check.
 
+In run 66 the extra bench was given to sign-off's mutants check once more,
+on signoff 1.6d, and it ended the same way, ``m_axis_tuser 1 while rst_n
+is low`` with no mutant on. A 30-line Verilator case of the same construct,
+a register cleared from ``rst_n`` ORed with a select that is 0, built with
+sign-off's flags, clears as it should, so the cause lies in the full build
+and was not found.
+
 Metal-only stages (runs 62 and 63)
 ----------------------------------
 
@@ -190,6 +197,59 @@ With the fill grounded (``make fill-power`` in run 64), release 1.8 reads
 Revision 3 adds no clock load, so the clock network stays as in releases 1.5
 and 1.6.
 
+CI on the release commit (run 66)
+---------------------------------
+
+CI on c5d767a stopped at ``make xcheck-fault`` after 1718 s: its patch no
+longer applied, since revision 3 had added the pin clear of
+``s_axil_bvalid`` beside the synchronous clear that the patch removed::
+
+    xcheck-fault: applying tests/cases/xcheck_bvalid_reset.patch
+    1 out of 1 hunk FAILED -- saving rejects to file rtl/dmc_axil_slave.sv.rej
+
+d8a20c0 removes both clears in the patched copy, which leaves BVALID
+unknown from ``clk`` cycle 5, and the check rejects it. ``.ci/run`` on a
+clean clone of d8a20c0 then stopped at ``make param-check``, whose lint
+(``-Wall``) had not run on revision 3::
+
+    %Warning-SYNCASYNCNET: rtl/monreale_dmc.sv:7:23: Signal flopped as both synchronous and async: 'rst_n'
+    %Warning-SYNCASYNCNET: rtl/monreale_dmc.sv:23:23: Signal flopped as both synchronous and async: 's_axil_aresetn'
+    param-check: FAIL: a KNOTS value does not build
+
+Each pin now clears its port's output registers at ``RESET_B`` and is
+sampled as data by its synchronizer, as the design intends, so b89ca3a
+waives ``SYNCASYNCNET`` for those two pins of the top level and nowhere
+else. ``KNOTS`` 3 builds to 30,897 cells (4,388 flip-flops, 545,807 um2)
+and ``KNOTS`` 4 to 31,416 cells (4,576 flip-flops, 557,819 um2).
+``param-check-fault`` had passed on d8a20c0 only because its KNOTS 3 lint
+failed on the reset pins; it now also requires its own ``SELRANGE``
+warning. The remaining targets of ``make ci`` ran with ``make -k`` in the
+same clone on the fix and all passed. ``.ci/run`` on a clean clone of
+b89ca3a then passed in 2218 s, beside the layout rebuild below.
+
+Rebuild and release at b89ca3a (run 67)
+---------------------------------------
+
+The machine was new and its build folder empty. A clean clone of d8a20c0,
+later moved to b89ca3a, which changes no stage input, built both layouts
+from the committed files side by side on 6 threads each: ``make final``
+(the base, revision 2, the capture fix and revision 3) in 84 minutes, the
+base to GDS in 55 of them, and ``make grade`` in 56 minutes. ``make fill``
+took 746 s and ``make grade-fill`` 599 s, each with about 6 minutes of
+density measurement after it. The views of both layouts equal the committed
+ones byte for byte, the grade's ``frozen`` check and both ``rebuilt``
+checks passed, and the figures equal run 65's::
+
+    signoff run signoff/monreale_dmc_120.toml --release --out build/signoff/release3_monreale_dmc_120
+    SIGNOFF PASS monreale_dmc_120: 32 passed; not applicable: levels, faults
+    signoff run signoff/monreale_dmc.toml --release --out build/signoff/release3_monreale_dmc
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS monreale_dmc: 32 passed; not applicable: levels, faults
+
+in 20 min 36 s and 22 min 48 s. Setup +0.940 ns and +0.220 ns, hold
++0.033 ns and +0.032 ns, power 18.216 mW and 20.96 mW, 36,932 synthesized
+cells.
+
 Not run or open
 ---------------
 
@@ -201,6 +261,5 @@ Not run or open
 - The fall of the five outputs after their pin is not timed, and the timing
   models hold no arc for it.
 - The revision-3 patch files repeat their two procedures.
-- CI was not run on the landing commit before it landed here; its new
-  targets (``bench-reset-outputs``, its mutants, ``rev2-sources-fault``) and
-  ``signoff-early`` were run in the working checkout (pass).
+- CI failed on c5d767a and d8a20c0 (run 66); it passed on b89ca3a, the
+  release commit.

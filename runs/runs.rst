@@ -736,3 +736,25 @@ beside this table give the tool's lines and the causes.
      - 43,237 / 43,343
      - 725,045 / 729,030
      - 15-release-1.8.rst
+   * - 66
+     - revision 3 (c5d767a, d8a20c0, b89ca3a)
+     - ``.ci/run`` on clean clones: stopped at ``xcheck-fault`` and then ``param-check``, passed on b89ca3a in 2218 s; sign-off's mutants check with the extra bench on signoff 1.6d
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 43,237 / 43,343
+     - 725,045 / 729,030
+     - 15-release-1.8.rst
+   * - 67
+     - revision 3, both layouts filled (b89ca3a)
+     - new machine: ``make final``, ``make grade``, both fills and views from the committed files, then ``signoff run --release`` of both configurations
+     - +0.940 / +0.220
+     - 0
+     - +0.033 / +0.032
+     - 0
+     - 0
+     - 43,237 / 43,343
+     - 725,045 / 729,030
+     - 15-release-1.8.rst

@@ -27,18 +27,24 @@ added, removed, resized or moved, and both are filled again (`make fill`,
 `make grade-fill`). `ID` stays 0x02. The figures below name their runs, and
 runs/15-release-1.8.rst gives the record.
 
-Release 1.8 is commit c5d767a, at which `signoff run --release` ended
-`SIGNOFF PASS` as a release for signoff/monreale_dmc.toml (32 checks, 34 min
-20 s) and signoff/monreale_dmc_120.toml (32 checks, `frozen` now among them, 27 min 59 s) in a clean checkout (run 65); the commits after it add
-records only. A clean checkout of 734db33, which differs from the release by
-the sign-off record and a report fix of the capture test, ran `make signoff`
-and `make signoff-grade` (run 64). There every sign-off check passed but the
-record, which the release commit renews: the reset pins' 4 ns bound now
-covers 18 endpoints against 8, the ten new ones being the clears' recovery
-checks. DRC with the kit's extra rules and LVS passed on both filled GDS
-files, and both density runs found only TM2.c open. `make signoff` signs off
-the filled 106 MHz layout, its density and release 1.3 from a clean
-checkout, and `make signoff-grade` the filled grade and its density.
+Release 1.8 is commit b89ca3a, at which `signoff run --release` ended
+`SIGNOFF PASS` as a release for signoff/monreale_dmc.toml (32 checks, 22 min
+48 s) and signoff/monreale_dmc_120.toml (32 checks, `frozen` now among them,
+20 min 36 s), on both layouts rebuilt from the committed files in a clean
+checkout on a new machine (run 67), and `.ci/run` passed on a clean checkout
+(run 66); the commits after it add records only. Its layouts and views are
+those of c5d767a, where the release runs had passed (run 65) but CI stopped
+at two own checks that revision 3 had broken, the fault case of `make
+xcheck` and the lint of `make param-check`. A clean checkout of 734db33,
+which differs from the release by the sign-off record and a report fix of
+the capture test, ran `make signoff` and `make signoff-grade` (run 64).
+There every sign-off check passed but the record, which c5d767a renews: the
+reset pins' 4 ns bound now covers 18 endpoints against 8, the ten new ones
+being the clears' recovery checks. DRC with the kit's extra rules and LVS
+passed on both filled GDS files, and both density runs found only TM2.c
+open. `make signoff` signs off the filled 106 MHz layout, its density and
+release 1.3 from a clean checkout, and `make signoff-grade` the filled grade
+and its density.
 
 Release 1.7 added Activ and Metal1 to TopMetal1 fill to both layouts of
 revision 2, in the GDS alone (`make fill`, `make grade-fill`;
@@ -824,9 +830,11 @@ IHP SG13G2 kit with its SRAM macros (`PDK_ROOT`, default /opt/pdk).
 | `make fill-picture` | Metal2 and its fill over 60 x 40 um of the core (runs/fill_region.png) |
 | `make picture`, `make unit-picture` | the routed layout and the placement by unit, as PNG under runs/ |
 
-`make ci` is what CI runs (.ci/run), in about 25 minutes (24 min 11 s on
-4583717, beside run 44). `make signoff` takes about two and a quarter hours
+`make ci` is what CI runs (.ci/run), in about 40 minutes (37 min on
+b89ca3a, beside a layout rebuild, run 66). `make signoff` takes about two and a quarter hours
 from a clean checkout, with the flow on 6 threads: the base took 49 minutes in
 run 37, and the synthesis of revision 2, both metal-only stages, the views,
-both sign-offs and the own checks 85 minutes in run 44. `make signoff-grade`
-can run beside it in the same checkout. `build/` is a work folder and is not committed.
+both sign-offs and the own checks 85 minutes in run 44. In run 67 `make
+final` took 84 minutes and `make grade` 56 minutes beside it, on 6 threads
+each. `make signoff-grade` can run beside `make signoff` in the same
+checkout. `build/` is a work folder and is not committed.
