@@ -170,7 +170,7 @@ fill-abstract:
 	$(FILL_ABSTRACT_CHECK) $(FILL_OUT)/rev3/fill.gds views/monreale_dmc.lef
 
 grade-fill-abstract:
-	$(FILL_ABSTRACT_CHECK) $(FILL_OUT)/grade_120/fill.gds views/grade_120/monreale_dmc.lef
+	$(FILL_ABSTRACT_CHECK) $(FILL_OUT)/grade_120_rev3/fill.gds views/grade_120/monreale_dmc.lef
 
 # Raise the abstract's Metal1 and Metal5 obstructions in a copy, which the check must reject
 fill-abstract-fault:

@@ -611,7 +611,7 @@ fill come from the clean checkout's `make signoff-grade` on revision 3 (run
 | Cell area | within 2% of revision 2's netlist | revision 2's synthesis unchanged but for two delay cells; 729,030 um2 routed against 725,045 for 1.5 |
 | Power | at most 21.6 mW, clock network at most 7.1 mW, typical corner | 20.96 mW, clock network 7.099 mW |
 | Static IR drop | within 3% per rail | 0.069% (`VSS`) |
-| Read ports | each port's worst slack and the register file's share | read +1.54 to +2.65 ns, to the lanes +1.25 to +2.05 ns, 17.58% (runs/grade_120/read_ports.txt) |
+| Read ports | each port's worst slack and the register file's share | read +1.54 to +2.64 ns, to the lanes +1.25 to +2.05 ns, 17.58% (runs/grade_120/read_ports.txt, revision 3) |
 | DRC, LVS | no marker, clean | 0 markers with the kit's extra rules (run 64) and LVS clean, on the filled GDS of revision 3 |
 | Density | the kit's density rules | every rule on the filled GDS of revision 3 but TM2.c, which is the chip's (run 64) |
 | Power with fill | as above, fill grounded | 20.95 mW (`make grade-fill-power`, control 20.77 mW); clock network **7.187 mW, over 7.1 mW** (run 64) |
