@@ -250,6 +250,52 @@ in 20 min 36 s and 22 min 48 s. Setup +0.940 ns and +0.220 ns, hold
 +0.033 ns and +0.032 ns, power 18.216 mW and 20.96 mW, 36,932 synthesized
 cells.
 
+Own reports and release at 44b71b0 (run 68)
+-------------------------------------------
+
+In the rebuilt checkout, the grade's fill reports and own reports of ``make
+signoff-grade`` ran on sign-off's outputs of run 67's release run, and
+``make signoff`` ran whole on release 1.8's layout. Two of the grade's
+reports failed on revision 3 for reasons of their own::
+
+    fill-abstract: FAIL: cannot read build/fill/grade_120/fill.gds: Unable to open file
+    lane-cells: FAIL: synthesized: cannot name flip-flop u_lane0/out_last$_DFF_PN0_ (output nets ['m_axis_tlast'])
+
+``grade-fill-abstract`` still read the fill of the grade without revision
+3, and revision 3's synthesis names lane 0's TUSER and TLAST registers
+``out_user`` and ``out_last``, which ``lane-cells`` did not know. 44b71b0
+mends both: the grade's fill lies inside its abstract's obstructions, and
+``lane-cells`` writes both lanes' reports. Every other report and fault case
+of the grade passed but the two listed misses, ``grade-fill-power`` (clock
+network 7.187 mW with the fill grounded) and ``grade-sdc-readback``, and the
+grade's reports under runs/grade_120/ are now those of revision 3.
+``make signoff`` ran whole in 2 h 40 min (exit 2) and failed only on the
+listed ``sdc-readback`` (capture setup at slow 5.4 ps off sign-off's) and
+on the density run's open TM2.c::
+
+    SIGNOFF PASS monreale_dmc: 32 passed; not applicable: levels, faults
+    SIGNOFF OPEN monreale_dmc_density (not signed off): 31 passed; open: drc; not applicable: levels, faults
+    SIGNOFF PASS monreale_dmc_1_3: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+DRC with the kit's extra rules passed on the filled GDS in 2241 s. The
+base equals release 1.3 (``make base-digest``), every front-end layer of
+revision 3 equals the base's, 17 nets differ from release 1.5, all listed
+by the stage, ``make reset-release`` passes its 14 proofs, ``make
+scan-capture`` compares 73,520 values with no mismatch, the fill reports
+read setup +0.937 ns and a control total of 18.03 mW, and every fault case
+was caught. Its reports under runs/ are now those of revision 3; the
+synthesized netlist's digest in runs/scan_capture.txt differs from run 64's
+only because the netlist names its sources by the checkout's path.
+
+At 44b71b0, in a clean clone sharing run 67's build folder::
+
+    SIGNOFF PASS monreale_dmc_120: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS monreale_dmc: 32 passed; not applicable: levels, faults
+
+in 27 min 59 s and 27 min 15 s, with ``.ci/run`` and ``make signoff``
+running beside them, and the same figures as runs 65 and 67. ``.ci/run``
+on a clean clone of 44b71b0 passed in 2437 s.
+
 Not run or open
 ---------------
 
@@ -261,5 +307,10 @@ Not run or open
 - The fall of the five outputs after their pin is not timed, and the timing
   models hold no arc for it.
 - The revision-3 patch files repeat their two procedures.
-- CI failed on c5d767a and d8a20c0 (run 66); it passed on b89ca3a, the
-  release commit.
+- CI failed on c5d767a and d8a20c0 (run 66); it passed on b89ca3a (run
+  66) and on 44b71b0, the release commit (run 68).
+- runs/eco_slack.txt labels revision 3's layout ``1.5``, the name of the
+  layout that it changes; its header names the database.
+- The grade's own sign-off and density runs of ``make signoff-grade`` were
+  not run again after run 64; its fill and own reports took the outputs of
+  its release run.

@@ -758,3 +758,14 @@ beside this table give the tool's lines and the causes.
      - 43,237 / 43,343
      - 725,045 / 729,030
      - 15-release-1.8.rst
+   * - 68
+     - revision 3, both layouts filled (44b71b0)
+     - rebuilt checkout: ``make signoff`` whole, the grade's fill and own reports; ``signoff run --release`` of both configurations and ``.ci/run`` at 44b71b0
+     - +0.940 / +0.220
+     - 0
+     - +0.033 / +0.032
+     - 0
+     - 0 with the kit's extra rules; density only TM2.c
+     - 43,237 / 43,343
+     - 725,045 / 729,030
+     - 15-release-1.8.rst

@@ -27,24 +27,26 @@ added, removed, resized or moved, and both are filled again (`make fill`,
 `make grade-fill`). `ID` stays 0x02. The figures below name their runs, and
 runs/15-release-1.8.rst gives the record.
 
-Release 1.8 is commit b89ca3a, at which `signoff run --release` ended
-`SIGNOFF PASS` as a release for signoff/monreale_dmc.toml (32 checks, 22 min
-48 s) and signoff/monreale_dmc_120.toml (32 checks, `frozen` now among them,
-20 min 36 s), on both layouts rebuilt from the committed files in a clean
-checkout on a new machine (run 67), and `.ci/run` passed on a clean checkout
-(run 66); the commits after it add records only. Its layouts and views are
-those of c5d767a, where the release runs had passed (run 65) but CI stopped
-at two own checks that revision 3 had broken, the fault case of `make
-xcheck` and the lint of `make param-check`. A clean checkout of 734db33,
-which differs from the release by the sign-off record and a report fix of
-the capture test, ran `make signoff` and `make signoff-grade` (run 64).
-There every sign-off check passed but the record, which c5d767a renews: the
-reset pins' 4 ns bound now covers 18 endpoints against 8, the ten new ones
-being the clears' recovery checks. DRC with the kit's extra rules and LVS
-passed on both filled GDS files, and both density runs found only TM2.c
-open. `make signoff` signs off the filled 106 MHz layout, its density and
-release 1.3 from a clean checkout, and `make signoff-grade` the filled grade
-and its density.
+Release 1.8 is commit 44b71b0, at which `signoff run --release` ended
+`SIGNOFF PASS` as a release for signoff/monreale_dmc.toml (32 checks, 27 min
+15 s) and signoff/monreale_dmc_120.toml (32 checks, `frozen` now among them,
+27 min 59 s), on both layouts rebuilt from the committed files in a clean
+checkout on a new machine (runs 67 and 68), and `.ci/run` passed on a clean
+checkout (run 68); the commits after it add records only. Its layouts and
+views are those of c5d767a, where the release runs had passed (run 65), but
+CI stopped there at two own checks that revision 3 had broken, the fault
+case of `make xcheck` and the lint of `make param-check` (run 66), and two
+own reports of the grade failed on revision 3, `grade-fill-abstract` and
+`lane-cells` (run 68). A clean checkout of 734db33, which differs from the
+release by the sign-off record and a report fix of the capture test, ran
+`make signoff` and `make signoff-grade` (run 64). There every sign-off
+check passed but the record, which c5d767a renews: the reset pins' 4 ns
+bound now covers 18 endpoints against 8, the ten new ones being the clears'
+recovery checks. DRC with the kit's extra rules and LVS passed on both
+filled GDS files, and both density runs found only TM2.c open. `make
+signoff` signs off the filled 106 MHz layout, its density and release 1.3
+from a clean checkout, and `make signoff-grade` the filled grade and its
+density.
 
 Release 1.7 added Activ and Metal1 to TopMetal1 fill to both layouts of
 revision 2, in the GDS alone (`make fill`, `make grade-fill`;
@@ -673,14 +675,14 @@ What stays open:
   models hold no arc for it (doc/integration.rst, Resets).
 - `eco/revision3.tcl` and `eco/revision3_120.tcl` repeat their two small
   procedures, since each layout's stage hashes its own patch alone.
-- The clean checkout's `make signoff` and `make signoff-grade` (run 64) had
-  not ended when release 1.8 landed: release 1.3's sign-off, the slew,
-  path-class, clock and spare reports and the mask and net comparisons of
-  `make signoff`, and the grade's fill reports and own reports of `make
-  signoff-grade`, were still to come. Every step that had ended passed, the
-  fault cases included, but the record, which the release commit renews
-  (the grade's DRC with the kit's extra rules passed, and its density run
-  found only TM2.c).
+- `make signoff` ran whole on release 1.8's layout in the rebuilt
+  checkout (run 68) and failed only on the listed `sdc-readback` and the
+  density run's open TM2.c. Of `make signoff-grade`, the grade's fill
+  reports and own reports ran on the outputs of its release run, not its
+  own sign-off and density runs (those passed in run 64 but for the
+  record); they failed only on the listed `grade-fill-power` and
+  `grade-sdc-readback`, once `grade-fill-abstract` and `lane-cells` were
+  mended for revision 3.
 - `make fill-power`'s control total reads 18.03 mW against sign-off's
   18.22 mW on release 1.8, while its clock network equals sign-off's
   5.973 mW. In release 1.7 the totals agreed; the cause was not traced.
