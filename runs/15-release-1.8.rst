@@ -283,9 +283,11 @@ revision 3 equals the base's, 17 nets differ from release 1.5, all listed
 by the stage, ``make reset-release`` passes its 14 proofs, ``make
 scan-capture`` compares 73,520 values with no mismatch, the fill reports
 read setup +0.937 ns and a control total of 18.03 mW, and every fault case
-was caught. Its reports under runs/ are now those of revision 3; the
-synthesized netlist's digest in runs/scan_capture.txt differs from run 64's
-only because the netlist names its sources by the checkout's path.
+was caught. Its reports under runs/ are now those of revision 3. The
+synthesized netlist's digest in runs/scan_capture.txt differs from run
+64's; the netlist names its sources by the checkout's path, which differs,
+and the two netlists were not compared (the final database's digest is
+unchanged).
 
 At 44b71b0, in a clean clone sharing run 67's build folder::
 
