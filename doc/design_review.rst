@@ -610,8 +610,9 @@ severity reads "choice".
      - Clearing every register from the pin would undo DR-12 for the
        registers that drive macro pins or the other domain.
      - choice
-     - Only the five registers that drive nothing but output pins take the
-       pin. Every other register keeps its retimed reset.
+     - Only the five registers of the valid outputs take the pin
+       (doc/plan.rst, Resets). Every other register keeps its retimed
+       reset.
      - sign-off ``crossings`` (reset scheme on every other register); bench
        ``resets``
    * - DR-62

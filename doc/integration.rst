@@ -150,7 +150,8 @@ What the views rest on
   net's capacitance. The fast views leave the fill out, the lower bound. The
   hand-off SDCs take their reference registers at the mean clock arrival of
   the slow views, so with the fill grounded. Timed without fill, their port
-  slack at the slow corner moves by up to 11 ps against sign-off's.
+  slack at the slow corner moves by up to 12.3 ps against sign-off's (run
+  68, the 120 MHz grade; 5.4 ps at 106 MHz).
 
 Clocks
 ------
@@ -411,7 +412,7 @@ after a test.
 120 MHz grade
 -------------
 
-The 120 MHz grade is the same block, revision 2, laid out again for a core
+The 120 MHz grade is the same block, revision 3, laid out again for a core
 clock of 8.333 ns. Its abstract has every pin of release 1.5's at the same
 name, layer, shape and position, and the same size and obstructions, so a
 chip can place either grade in the same site with the same routes (``make

@@ -346,9 +346,11 @@ Offset   Name          Access  Reset         Fields
 
 Bits that the table gives no field read as 0 and ignore writes.
 
-``ID[7:0]`` gives the revision. This page describes revision 2 (0x02), which
-adds ``SHORT_LINE``. In revision 1 (0x01) ``STATUS[5]`` is never set, reads
-as 0 and ignores writes, and everything else is as given here.
+``ID[7:0]`` gives the revision. This page describes revision 3, whose
+``ID[7:0]`` reads 0x02 as revision 2's does. Revision 2 clears the five
+outputs of Resets only at the edge at which the reset takes effect.
+Revision 1 (0x01) does the same, and its ``STATUS[5]`` is never set, reads
+as 0 and ignores writes. Everything else is as given here.
 
 ``KNOT`` holds a shift field only for the ``KNOTS`` - 1 intervals. The others
 read as 0 and ignore writes. A shift field written with a value above 9

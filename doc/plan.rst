@@ -246,8 +246,11 @@ Protocol Specification, Clock and reset, and AMBA AXI4-Stream Protocol
 Specification, Reset). They are ``s_axil_bvalid`` and ``s_axil_rvalid``,
 cleared by ``s_axil_aresetn``, and lane 0's output registers of
 ``m_axis_tvalid``, ``m_axis_tuser`` and ``m_axis_tlast``, cleared by
-``rst_n``. They drive only output pins and keep the synchronized reset as
-well. At the first two edges after a pin rises
+``rst_n``. They drive output pins. BVALID and RVALID also feed the slave's
+idle flag, which their fall can leave either way until the register reset
+sets it at the third edge. The flag starts nothing meanwhile, because the
+master holds AWVALID, WVALID and ARVALID low during its reset. The five keep
+the synchronized reset as well. At the first two edges after a pin rises
 that reset still holds them, and they load 0 whether the clear releases
 before or after the edge. The release therefore needs no timing against the
 clock. In ``func`` the route from each pin to these clears is bounded at

@@ -267,10 +267,13 @@ reports failed on revision 3 for reasons of their own::
 mends both: the grade's fill lies inside its abstract's obstructions, and
 ``lane-cells`` writes both lanes' reports. Every other report and fault case
 of the grade passed but the two listed misses, ``grade-fill-power`` (clock
-network 7.187 mW with the fill grounded) and ``grade-sdc-readback``, and the
-grade's reports under runs/grade_120/ are now those of revision 3.
+network 7.187 mW with the fill grounded) and ``grade-sdc-readback`` (output
+hold at slow +0.385 against sign-off's +0.397 ns, 12.3 ps, and setup 6.2 ps,
+in build/grade_120/checks/sdc_readback/), and the grade's reports under
+runs/grade_120/ are now those of revision 3.
 ``make signoff`` ran whole in 2 h 40 min (exit 2) and failed only on the
-listed ``sdc-readback`` (capture setup at slow 5.4 ps off sign-off's) and
+listed ``sdc-readback`` (capture and shift setup at slow 5.4 ps off
+sign-off's, output setup in ``func`` 5.3 ps) and
 on the density run's open TM2.c::
 
     SIGNOFF PASS monreale_dmc: 32 passed; not applicable: levels, faults

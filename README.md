@@ -659,8 +659,10 @@ What stays open:
   the fill out.
 - The hand-off SDCs take their reference registers at the mean clock
   arrival of the slow views, which carry the fill grounded, so `make
-  sdc-readback` on sign-off's parasitics without fill finds the grade's port
-  slack at the slow corner up to 11 ps off sign-off's, beyond its 1 ps. On
+  sdc-readback` on sign-off's parasitics without fill finds the port slack
+  at the slow corner of release 1.8 (run 68) up to 12.3 ps off sign-off's
+  in the 120 MHz grade (output hold +0.385 against +0.397 ns) and 5.4 ps at
+  106 MHz (capture and shift setup), beyond its 1 ps. On
   the views' own parasitics every run agrees. It stands in signoff/pending
   as `sdc-readback`.
 - Sign-off's mutant draw on revision 3 leaves a new survivor, mutant 5,
