@@ -1119,9 +1119,9 @@ block's top cell, at the kit's own minimum spaces (layout rules, sections 5.6,
 and tiles of at least 2 um, left Metal1 to Metal3 and the middle windows
 short (DR-51).
 
-===========  ==========================  ===========  =====================
-Layer        Tiles (um)                  Tile space   Space to drawn shapes
-===========  ==========================  ===========  =====================
+===========  ===========================  ===========  =====================
+Layer        Tiles (um)                   Tile space   Space to drawn shapes
+===========  ===========================  ===========  =====================
 Metal1..5    5 x 5, 5 x 2, 2 x 5, 2 x 2,  0.42 um      0.42 um
              1 x 1
 TopMetal1    10 x 10, 10 x 5, 5 x 10,     3.0 um       3.0 um
@@ -1129,7 +1129,7 @@ TopMetal1    10 x 10, 10 x 5, 5 x 10,     3.0 um       3.0 um
 Activ        5 x 5 down to 1 x 1          0.42 um      the kit's AFil rules,
                                                        outside every cell
 GatPoly      none                         ..           ..
-===========  ==========================  ===========  =====================
+===========  ===========================  ===========  =====================
 
 Only about 100,000 um2 of the die lies outside every cell outline, filler
 cells included, and Activ needs 51,900 um2 of it to reach 35%. GatPoly passes

@@ -335,14 +335,14 @@ Check                      What it holds                                        
 ``make grade-sources-      the grade's SDC and sign-off settings as their       an output delay changed in a
 check``                    generator writes them, the SDC differing from        copy of the grade's SDC
                            release 1.5's in the two periods only
-``make grade-pin-compare`` every pin of the grade's abstract with release       ``clk`` moved by one track
-                           1.5's name, direction, use, layer, shapes and
+``make grade-pin-          every pin of the grade's abstract with release       ``clk`` moved by one track
+compare``                  1.5's name, direction, use, layer, shapes and
                            position, and the same size
 ``make capture-distance``  every SRAM capture register of the grade within      release 1.5's layout held to
                            80 um of its pin (250 um behind a column             the grade's limits
                            multiplexer), in both layouts' report
-``make grade-clock-power`` the grade's clock network within 7.1 mW on the       the grade's report held to
-                           workload, the workload's clock rates equal to the    5.0 mW, and the three bad
+``make grade-clock-        the grade's clock network within 7.1 mW on the       the grade's report held to
+power``                    workload, the workload's clock rates equal to the    5.0 mW, and the three bad
                            SDC's                                                reports of ``clock-power``
 ``make rcx-fill-case``     a small layout's wires unchanged by fill in the      fill so far from the wires
                            database and changed by the same fill grounded       that grounding changes nothing

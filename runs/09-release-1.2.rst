@@ -175,19 +175,19 @@ Insertion delay (rising arrival from the pin, no derates, sign-off's
 parasitics; runs/integration_figures.txt of each release) and its spread,
 in ns:
 
-===============  ==============  ========================  ========================
-Corner           Sinks           1.2 mean (min to max)     1.1 mean (min to max)
-===============  ==============  ========================  ========================
-slow_1p08V_125C  ``clk``         2.084 (1.661 to 2.427)    2.157 (1.934 to 2.337)
-                 ``s_axil_aclk`` 2.142 (2.120 to 2.186)    2.130 (2.119 to 2.157)
-                 SRAM ``A_CLK``  1.106 (1.052 to 1.162)    1.024 (0.991 to 1.086)
-typ_1p20V_25C    ``clk``         1.296 (1.036 to 1.501)    1.390 (1.245 to 1.501)
-                 ``s_axil_aclk`` 1.329 (1.313 to 1.358)    1.358 (1.349 to 1.374)
-                 SRAM ``A_CLK``  0.687 (0.655 to 0.723)    0.665 (0.645 to 0.705)
-fast_1p32V_m40C  ``clk``         0.856 (0.686 to 0.986)    0.965 (0.851 to 1.041)
-                 ``s_axil_aclk`` 0.890 (0.878 to 0.908)    0.949 (0.940 to 0.960)
-                 SRAM ``A_CLK``  0.452 (0.432 to 0.479)    0.467 (0.453 to 0.496)
-===============  ==============  ========================  ========================
+===============  ================  ========================  ========================
+Corner           Sinks             1.2 mean (min to max)     1.1 mean (min to max)
+===============  ================  ========================  ========================
+slow_1p08V_125C  ``clk``           2.084 (1.661 to 2.427)    2.157 (1.934 to 2.337)
+                 ``s_axil_aclk``   2.142 (2.120 to 2.186)    2.130 (2.119 to 2.157)
+                 SRAM ``A_CLK``    1.106 (1.052 to 1.162)    1.024 (0.991 to 1.086)
+typ_1p20V_25C    ``clk``           1.296 (1.036 to 1.501)    1.390 (1.245 to 1.501)
+                 ``s_axil_aclk``   1.329 (1.313 to 1.358)    1.358 (1.349 to 1.374)
+                 SRAM ``A_CLK``    0.687 (0.655 to 0.723)    0.665 (0.645 to 0.705)
+fast_1p32V_m40C  ``clk``           0.856 (0.686 to 0.986)    0.965 (0.851 to 1.041)
+                 ``s_axil_aclk``   0.890 (0.878 to 0.908)    0.949 (0.940 to 0.960)
+                 SRAM ``A_CLK``    0.452 (0.432 to 0.479)    0.467 (0.453 to 0.496)
+===============  ================  ========================  ========================
 
 Spread of the ``clk`` registers: 0.766, 0.465 and 0.300 ns at the slow,
 typical and fast corners (1.1: 0.403, 0.256 and 0.190 ns); of the

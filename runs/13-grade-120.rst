@@ -103,9 +103,9 @@ grade-pin-compare`` finds all 272 pins and the size of the grade's abstract
 equal to release 1.5's. The two abstracts differ only in their generator
 line.
 
-================================  ==================  ===================
+================================  ===================  ===================
 Class (slow_1p08V_125C, setup)    1.5's layout, probe  Grade, run 47
-================================  ==================  ===================
+================================  ===================  ===================
 grid SRAM read to capture         -0.156 ns            +0.992 ns
 row SRAM read to capture          +0.034 ns            +0.869 ns
 column SRAM read to capture       +0.408 ns            +1.194 ns
@@ -114,7 +114,7 @@ SRAM address inputs               +2.166 ns            +1.762 ns
 register file entry clock gates   +0.770 ns            +0.220 ns
 lane R5 horizontal blend          +0.249 ns            +0.616 ns
 s_axil_aclk to clk                +1.189 ns            +0.752 ns
-================================  ==================  ===================
+================================  ===================  ===================
 
 The reads now carry no repeater (row and grid) or one (column table reads),
 and the worst path of the block moved to the register file's clock-gate
