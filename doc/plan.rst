@@ -910,8 +910,8 @@ for the removal exception in ``func``.
 120 MHz grade
 -------------
 
-The grade is revision 2 (``ID`` 0x02) laid out again for a core clock of
-120 MHz, so that a 90 Hz panel with the same blanking, which needs
+The grade's own layout is revision 2 (``ID`` 0x02) laid out again for a
+core clock of 120 MHz, so that a 90 Hz panel with the same blanking, which needs
 222.75 Mpixel/s per quarter (4,400 x 2,250 x 90 / 4), can be carried at two pixels a cycle. Release 1.5
 stays as it is beside it. The function, the latency of 12 cycles, the pins,
 the outline, the margins, the port budgets and every limit of release 1.5 are
